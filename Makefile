@@ -1,0 +1,57 @@
+# Pordoi-VCN build, tests and sign-off. Results go to build/.
+
+JOBS ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := vcn_tile vcn
+
+RTL := rtl/vcn_pkg.sv $(filter-out rtl/vcn_pkg.sv,$(wildcard rtl/*.sv))
+TB := $(wildcard tb/*.sv)
+CELL_MODELS := $(wildcard tb/models/*.v)
+TEST ?= smoke
+
+.PHONY: all ci model sim bench mutants coverage early check-floorplan \
+        tile-synth tile-place top-place flow-ci signoff views clean
+
+all: signoff
+
+# CI
+ci: model bench flow-ci early check-floorplan
+
+# REFERENCE MODEL
+model:
+	$(PYTHON) -m pytest -q model/tests
+
+# LOCAL SIMULATION
+build/sim/Vvcn_tb: $(RTL) $(TB) $(CELL_MODELS)
+	mkdir -p build/sim
+	verilator --binary --timing -Wno-fatal -j $(JOBS) --top-module vcn_tb \
+	  -Mdir build/sim/obj $(RTL) $(CELL_MODELS) $(TB) -o ../Vvcn_tb
+
+sim: build/sim/Vvcn_tb
+	build/sim/Vvcn_tb +test=$(TEST)
+
+# SIGN-OFF GROUPS RUN IN CI
+bench:
+	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci/vcn_tile
+	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci/vcn
+
+# FLOW
+tile-synth tile-place top-place flow-ci:
+	$(MAKE) -C flow $@ NUM_CORES=$(JOBS)
+
+early: flow-ci
+	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) --early build/flow/vcn_tile/results/3_place.odb --out build/signoff/early/vcn_tile
+	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --early build/flow/vcn/results/1_synth.v --out build/signoff/early/vcn
+
+check-floorplan: flow-ci
+	$(PYTHON) scripts/check_floorplan.py --level vcn_tile
+
+# FULL SIGN-OFF, outside CI
+signoff:
+	$(MAKE) -C flow all NUM_CORES=$(JOBS)
+	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS)
+
+clean:
+	rm -rf build/sim build/signoff

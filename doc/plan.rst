@@ -1,0 +1,430 @@
+Pordoi-VCN plan
+===============
+
+Pordoi-VCN is the compaction and rebalancing network of one vector core. Each
+cycle it can accept one group of 32 elements of 64 bits, with a 32-bit active
+mask, from one of two issue ports. Shared control computes prefix popcounts of
+the mask and turns them into settings for a 32-port Benes network. The
+inverse-butterfly half packs the active elements to the low positions and the
+butterfly half rotates them by a running offset, so that every lane position
+gets an equal share over time. The packed elements wait in per-position
+staging banks until the lane takes them. Lane results come back one beat per
+group and pass through the same network in reverse, which puts each result in
+its element's source position.
+
+This document is the specification. The ports, registers and handshakes are
+given in the interface note (Pordoi-VCN interface), which is part of it.
+
+Requirements
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 1.067 GHz (937.5 ps)
+   * - AXI4-Lite clock ``axi_clk``
+     - 533 MHz, ``clk`` divided by two outside the block, synchronous
+   * - scan shift
+     - 100 MHz on both clock ports
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+   * - setup corner
+     - SS, 0.63 V, 100 C, with 5% OCV; hold at SS and FF
+   * - register-file ports
+     - inputs 340 ps, outputs 380 ps outside the block
+   * - lane ports
+     - 470 ps each way
+   * - AXI4-Lite
+     - 840 ps each way on 1875 ps
+   * - clock insertion
+     - at most 590 ps on ``clk`` and 700 ps on ``axi_clk`` from the block pin
+       to every flop, skew within 100 ps
+   * - utilization
+     - 52% in each tile, channels no wider than 10 um
+   * - threshold voltage
+     - SLVT at most 25% of cells
+   * - static IR drop
+     - 3% per rail at 1.2 times the power-virus power, in every tile instance
+   * - throughput
+     - at least 0.9 groups per cycle in the mixed-sparsity run
+   * - forward latency
+     - a group leaves the forward network within nine cycles of entering
+
+The bandwidth in each direction is 32 x 64 bits x 1.067 GHz = 2.18 Tb/s,
+less the cycles lost to staging conflicts.
+
+Levels and floorplan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``vcn``
+     - ``u_ctrl`` (``vcn_ctrl``, flat, in the spine), ``u_tile0`` to
+       ``u_tile7``, the top clock trunk
+   * - tile
+     - ``vcn_tile``
+     - one byte of every element, hardened once and placed eight times
+
+Tile ``u_tileK`` carries byte ``K`` of every element. The block is one row:
+``u_tile3 u_tile2 u_tile1 u_tile0``, the spine, then
+``u_tile4 u_tile5 u_tile6 u_tile7`` from west to east. The four west tiles are
+placed MY, so every tile takes the broadcast on its spine-facing edge.
+
+Network function
+----------------
+
+Positions are numbered 0 to 31. For a group with mask ``m``, ``k`` is the
+number of active elements, and the rank of an active element is the number of
+active elements below it. The active element of rank ``j`` goes to lane
+position ``(j + r) mod 32``, where ``r`` is the group's rotation offset (see the
+interface note for the offset rules). The group's position set is
+``{(r + j) mod 32 : j < k}``.
+
+Benes network
+~~~~~~~~~~~~~
+
+The network has nine stages of sixteen switches. Stage ``s`` has distance
+``d = 1, 2, 4, 8, 16, 8, 4, 2, 1`` for ``s = 1 .. 9``. Switch ``i`` joins
+positions ``lo = (i div d) * 2d + (i mod d)`` and ``hi = lo + d``. Setting bit
+``(s - 1) * 16 + i`` exchanges the two when it is 1. The forward path applies
+stages 1 to 9, and the return path applies stages 9 to 1 with the same bits,
+which gives the inverse permutation.
+
+Stages 1 to 5 form the inverse butterfly, which compacts, and stages 5 to 9 the
+butterfly, which rotates. The two middle stages are merged, so stage 5 carries
+the exclusive OR of the compaction bit ``c`` and the rotation bit ``q``.
+
+Compaction settings
+~~~~~~~~~~~~~~~~~~~
+
+After compaction stage ``s`` (half-block size ``h = 2^(s-1)``), the active
+elements of each block of ``2h`` positions hold consecutive ranks, and each sits
+at the position whose low ``s`` bits equal the low bits of its rank. For switch
+``i`` of stage ``s`` let ``B = i div h`` and ``o = i mod h``. Then
+
+- ``base_L`` is the popcount of ``m[0 .. 2hB-1]``, ``c_L`` of
+  ``m[2hB .. 2hB+h-1]`` and ``c_U`` of ``m[2hB+h .. 2hB+2h-1]``, and
+  ``base_U = base_L + c_L``;
+- ``t_L = (o - base_L) mod h``, the lower input is active when ``t_L < c_L``,
+  and its rank is ``j_L = base_L + t_L``;
+- ``t_U = (o - base_U) mod h``, the upper input is active when ``t_U < c_U``,
+  and its rank is ``j_U = base_U + t_U``;
+- ``c = bit (s-1) of j_L`` when the lower input is active, otherwise
+  ``c = NOT bit (s-1) of j_U`` when the upper input is active.
+
+When both inputs are active the two rules agree, because the two ranks differ
+by exactly ``h``. When neither is active the switch carries only inactive
+elements, and it keeps the setting it had for the previous group through the
+same generator (0 after reset), as in normal traffic. After stages 1 to 5 the
+element of rank ``j`` is at position ``j``.
+
+Rotation settings
+~~~~~~~~~~~~~~~~~
+
+Stage ``s = 9 - m'`` of the butterfly sets bit ``m'`` of the position. Its
+switch with lower position ``x`` exchanges when
+``r[m'] XOR ((x mod 2^m') + (r mod 2^m') >= 2^m')``. The rotation settings
+depend on ``r`` alone, and all sixteen switches of stage 9 follow ``r[0]``.
+
+Pipeline
+--------
+
+Forward path
+~~~~~~~~~~~~
+
+Without a staging conflict the forward path moves one stage per cycle. A
+conflict holds every stage, from the port registers to the staging write, for
+as long as it lasts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - spine
+     - tile
+   * - F0
+     - issue transfer on the ready port; mask, tag and port captured
+     - the ready port's bytes captured into the input register
+   * - F1
+     - prefix popcounts, rotation offset applied, position set formed, tag
+       FIFO entry written
+     - delay
+   * - F2
+     - compaction and rotation settings computed
+     - delay
+   * - F3
+     - settings and control registered into the broadcast
+     - delay; settings captured at the spine-facing edge
+   * - F4
+     - position set carried
+     - Benes stages 1 to 3, registered
+   * - F5
+     - position set carried
+     - Benes stages 4 to 6, registered
+   * - F6
+     - write grant decided for the group entering F7
+     - Benes stages 7 to 9, registered
+   * - F7
+     - descriptor registered; lane valid counts the group from the next cycle
+     - staging write
+
+Acceptance to staging write takes seven cycles. The spare two cycles of the
+nine allowed leave room for a fourth Benes register should the wide stages
+need it.
+
+Return path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - spine
+     - tile
+   * - R0
+     - lane result transfer, or a zero beat for a group with no active
+       element; return settings and mask of the head group on the broadcast
+     - lane bytes, settings and mask captured
+   * - R1
+     - beat tracked
+     - Benes stages 9 to 7, registered
+   * - R2
+     - beat tracked
+     - Benes stages 6 to 4, registered
+   * - R3
+     - beat tracked
+     - Benes stages 3 to 1, inactive elements forced to zero, registered
+   * - R4
+     - ``ret_valid``, mask, tag and port presented
+     - ``ret_data`` presented
+
+The whole return path moves together and holds while a presented beat is not
+taken. Because the return port has a ready latency of one, the spine knows a
+cycle ahead whether the path will move, so ``lane_res_ready`` and the return
+move bit can both come from registers.
+
+Broadcast
+~~~~~~~~~
+
+The spine drives 388 broadcast bits from registers. Each tile takes them on
+its spine-facing edge and drives them out of its far edge through buffers
+only, so every tile receives the same bits in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use in the tile
+   * - forward settings
+     - 144
+     - captured at the edge at the end of F3, then delayed with the data
+   * - return settings
+     - 144
+     - captured at the edge in R0, then delayed with the data
+   * - return mask
+     - 32
+     - captured at the edge in R0
+   * - staging write enables
+     - 32
+     - same cycle, one bank write enable per position in F7
+   * - lane takes
+     - 32
+     - same cycle, advance the read pointers
+   * - hold
+     - 1
+     - same cycle, enable of every forward clock gate
+   * - port select
+     - 1
+     - same cycle, input register multiplexer
+   * - return move
+     - 1
+     - same cycle, enable of every return clock gate
+   * - reset
+     - 1
+     - same cycle, synchronous reset of the tile's pointers
+
+The hold bit is the tightest use: from its spine register through the spine,
+up to three tiles of feedthrough and into the clock gates of the far tile, in
+one cycle.
+
+Staging banks and the write grant
+---------------------------------
+
+Each tile has one staging bank per position, ``STAGE_DEPTH`` entries of one
+byte with one write port and two read ports, behind one wrapper module. The
+write pointer advances on the bank's write enable and the read pointer on the
+broadcast take. Read port A gives the head entry and read port B the entry
+after it. The tiles load their read pointers from the take broadcast in the
+cycle it arrives, so they lag the spine by one cycle. The lane operand outputs
+come from the bank flops through the read multiplexers with no output
+register, because a registered output would add a second cycle of lag that
+two read ports cannot hide. In the cycle after a transfer the lane uses read
+port B, and otherwise port A.
+
+The write grant is the one-cycle loop of the spine. It keeps, for every
+position, the count of entries allocated and not yet freed. Each cycle it
+takes that count, the writes at the end of this cycle and the registered lane
+transfers of the previous cycle, and the position set of the group that will
+stand at F7 in the next cycle. It grants the write when every position in the
+set will have a free entry, and registers the write enables, the new count and
+the hold bit together. The inverse of the grant is the hold bit, which also
+clears the issue readies. A bank entry freed by a transfer in cycle ``t`` is
+written again at the end of cycle ``t + 2`` at the earliest, so three entries
+sustain one dense group per cycle while the lanes take every cycle. A full bank
+holds the whole group, so throughput depends on how the lanes stall.
+
+During reset the grant is forced on, so the forward clock gates stay open and
+the synchronous reset reaches every stage.
+
+Tag FIFO and return control
+---------------------------
+
+The tag FIFO has 32 entries of mask, rotation, tag and port, written in F1 and
+removed when the return beat is taken. Its count includes groups accepted and
+not yet returned, and a full count holds acceptance. The return control reads
+entries in order into a second settings generator that runs ahead of the lane
+results, so the head beat's settings are on the broadcast before
+``lane_res_ready`` is raised. A group with no active element gets a zero beat
+inserted in its place in the return order.
+
+Policy and counters
+-------------------
+
+The AXI4-Lite port reads and writes the policy register, which lives in the
+AXI domain, and reads the counters, which count on ``clk`` in the spine. Every
+``axi_clk`` edge is a ``clk`` edge, so the read path is an ordinary timed
+path with no synchronizer. The register map is in the interface note.
+
+Clocking
+--------
+
+``clk`` and ``axi_clk`` enter at the spine on the north edge. The AXI clock is
+divided outside the block and arrives phase aligned, so the two are
+synchronous. No clock is generated inside the block. The top trunk runs in a
+clock strip along the north edge and feeds the spine and the ``clk`` pin of
+every tile on its north edge. Each tile builds its own tree from that pin.
+Clock gates are ICG cells behind one wrapper, with their test enable on
+``scan_en``.
+
+Resets
+------
+
+Each reset has a two-stage synchronizer in the spine, asserted asynchronously
+and released on its own clock. Every other flop resets synchronously, because
+no ASAP7 scan flop has an asynchronous reset. The core reset reaches the tiles
+as a broadcast bit two register stages after the synchronizer output. A local
+copy delayed by the same stages keeps the issue readies, ``lane_res_ready`` and
+``lane_op_valid`` low until it has released, so the first transfer after reset
+meets tiles that are already running. Each ready output is also ANDed with its
+domain's synchronizer output, which asserts without a clock, so no transfer
+completes on the edge where a reset begins. That reset-to-output path has a
+delay bound with a written reason in the constraints.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The core reset must last until the tiles have seen the broadcast reset at a
+clock edge. The synchronizer output asserts at once, the broadcast reset
+follows two edges later and the tiles act on the third edge, so three ``clk``
+cycles are the least. We specify eight, which leaves margin for the random
+phase of the reset against the clock. The AXI reset acts on the AXI flops at
+the first ``axi_clk`` edge after assertion, and we specify four ``axi_clk``
+cycles. Both figures are tested at exactly that length.
+
+What each reset clears is listed in the interface note. A core reset alone
+keeps the policy register. An AXI reset alone returns the AXI handshake and
+the policy register to their defaults and leaves traffic running.
+
+Test
+----
+
+All flops are scan flops except the synchronizer stages. Each tile has eight
+chains balanced to within one flop, and the spine has eight, with the AXI-domain
+flops on chains of their own. ``test_mode`` bypasses the reset synchronizers.
+The kit's scan flops have only an inverted output, so every chain inverts.
+
+Forward latency
+---------------
+
+The requirement bounds a group's time in the forward network to nine cycles,
+with its mask's settings path included. Without holds the time is seven
+cycles, and a staging conflict adds exactly the cycles it holds the path. A
+conflict that lasts more than two cycles therefore breaks the bound in
+wall-clock cycles. Meeting it in wall-clock cycles would need the banks'
+entries reserved at acceptance, which makes the reuse loop about ten cycles
+long. No depth from 2 to 6 can feed that loop at 0.9 groups per cycle, so the
+two requirements conflict. We keep the requirement's wording and the 0.9
+figure, and list the bound as an open item while the mixed run's longest
+time (``FIGURE max_forward_cycles``) exceeds nine. The testbench asserts that
+every group is written seven cycles after acceptance plus the cycles it was
+held.
+
+Workloads
+---------
+
+Mixed-sparsity run
+~~~~~~~~~~~~~~~~~~
+
+Both issue ports are valid every cycle. The number of active elements of each
+group is drawn uniform over 0 to 32, and their positions uniformly at random.
+Lane ``L`` owns positions ``2L`` and ``2L+1``. Each of the sixteen lanes is a
+two-state chain evaluated every cycle: a running lane stalls with probability
+1/18, and a stalled lane resumes with probability 1/2, which gives stalls in
+10% of cycles with a mean length of two cycles. A stalled lane holds
+``lane_op_take`` low on both its positions, and a running lane holds it high.
+The result beat of a group becomes due a uniform 2 to 10 cycles after the last
+operand of the group was transferred, and beats are offered in descriptor
+order. ``ret_ready`` is always high. Throughput is groups accepted over cycles,
+across at least 5,000 groups after 200 groups of warm-up, printed as
+``FIGURE mixed_groups_per_cycle``. This lane model is an assumption about the
+lanes, which lie outside the block.
+
+The information run ``stress20`` is the same with stalls in 20% of cycles (a
+running lane stalls with probability 1/8) and 20% of groups in stretches of
+eight fully dense groups. It prints its throughput with no bound, so that the
+sensitivity stays visible.
+
+Power virus
+~~~~~~~~~~~
+
+The power virus keeps both networks busy every cycle. The lanes take every
+operand as soon as it is valid, return each beat two cycles after its last
+operand, ``ret_ready`` is always high and the data are random. The masks follow
+a fixed sequence near 16 active elements that makes as many switches as
+possible flip in both networks every cycle. The bench prints the flips it
+achieved per cycle (``FIGURE switch_flips_per_cycle``). Switches that carry only
+inactive elements keep their previous setting, as in normal traffic, and no
+logic exists only to raise power.
+
+Power grid
+----------
+
+The tile grid uses M1 and M2 followpins with M5 and M6 straps, denser over the
+Benes columns and the clock buffers, and exposes its pins on M6. The top adds
+M7 straps over the tiles, connected to the tile M6 pins, and an M8 and M9 mesh.
+The bumps sit on a 50 um grid fixed to the die origin, 20 um square, with whole
+columns alternating between VDD and VSS. Each rail therefore has a bump every
+50 um along a column and every 100 um across. M9 runs vertical, so each bump
+column gets M9 straps of its own net under its pads, and sign-off gets one
+source point on every such strap under each pad. Because the tile pitch is not
+a multiple of 50 um and the west tiles are mirrored, every tile instance sees a
+different feed.
+
+Static drop scales with current, so 3% at 1.2 times the power-virus power is
+2.5% at its own power. We share that as 0.5% inside the tile, which is fed from
+its own M6 pins over a short path, and 2.0% at the top, which carries each
+bump's current through M9 to M7. Because the tile's own run starts from ideal
+M6 pins and the top run sees the tiles as abstracts, drop along M6 between M7
+straps over a hot band could fall in neither share. The per-instance IR map is
+therefore built from one flat run, with the tile's extracted grid and located
+power-virus cell currents placed eight times under the top mesh, and is held to
+2.5% on each rail at 1.0 times the power-virus power.
