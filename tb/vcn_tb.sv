@@ -203,6 +203,7 @@ module vcn_tb;
   int     expect_pick;                        // -1 none, 0 or 1, 2 either
   int     priority_port;                      // -1 unknown
   longint settle_until;
+  int     quiet_left;                         // cycles after rst_n rises with every ready still low
   bit     valid_prev [2];
 
   // POLICY AND RESETS
@@ -253,6 +254,7 @@ module vcn_tb;
   // STIMULUS SETTINGS
   int     issue_mode;
   int     issue_percent;
+  int     withdraw_percent;
   bit [1:0] issue_ports;
   int     mask_mode;
   bit     zero_masks;
@@ -519,8 +521,15 @@ module vcn_tb;
     axi_first = axi_low && !axi_low_prev;
 
     // RESET EDGES
-    if (!core_low && core_low_prev)
+    if (!core_low && core_low_prev) begin
       settle_until = max_of(settle_until, cyc + SETTLE_CYCLES);
+      quiet_left = 4;
+    end
+    if (quiet_left > 0) begin
+      if (s_ready[0] || s_ready[1] || s_res_ready || s_op_valid != '0)
+        fail($sformatf("a ready or lane_op_valid high %0d cycles after rst_n rose, before the tiles leave reset", 4 - quiet_left));
+      quiet_left--;
+    end
     if (!axi_low && axi_low_prev) begin
       settle_until = max_of(settle_until, cyc + SETTLE_CYCLES);
       policy_unsure_until = cyc + 8;
@@ -705,9 +714,9 @@ module vcn_tb;
 
       // Tile read pointers lag the spine by one cycle.
       pointer = taken[p] - int'(took_prev[p]);
-      if (pointer < written[p] && s_data_a[64*p +: 64] !== entry_data[p][pointer % ENTRY_RING])
+      if (expect_valid && s_data_a[64*p +: 64] !== entry_data[p][pointer % ENTRY_RING])
         fail($sformatf("lane_op_data_a[%0d] is %h, head entry %0d is %h", p, s_data_a[64*p +: 64], pointer, entry_data[p][pointer % ENTRY_RING]));
-      if (pointer + 1 < written[p] && s_data_b[64*p +: 64] !== entry_data[p][(pointer + 1) % ENTRY_RING])
+      if (expect_valid && pointer + 1 < written[p] && s_data_b[64*p +: 64] !== entry_data[p][(pointer + 1) % ENTRY_RING])
         fail($sformatf("lane_op_data_b[%0d] is %h, entry %0d is %h", p, s_data_b[64*p +: 64], pointer + 1, entry_data[p][(pointer + 1) % ENTRY_RING]));
 
       if (expect_valid && s_take[p]) begin
@@ -1089,7 +1098,6 @@ module vcn_tb;
     int high_series;
     longint low;
     longint high;
-    longint first;
     int index;
     case (addr)
       ADDR_POLICY: begin
@@ -1103,18 +1111,12 @@ module vcn_tb;
           ADDR_STALL_STAGING: begin low_series = 2; high_series = 2; end
           default: begin low_series = 3; high_series = 4; end
         endcase
-        low = FOREVER;
-        high = 0;
-        first = max_of(ar_cycle - 2, cyc - HISTORY + 1);
-        for (longint c = first; c <= cyc; c++) begin
-          index = int'(c % HISTORY);
-          if (history[low_series][index] < low)
-            low = history[low_series][index];
-          if (history[high_series][index] > high)
-            high = history[high_series][index];
-        end
+        // The read returns the count before any event of its own acceptance cycle.
+        index = int'((ar_cycle - 1) % HISTORY);
+        low = history[low_series][index];
+        high = history[high_series][index];
         if (longint'(value) < low || longint'(value) > high)
-          fail($sformatf("counter at %h read %0d, the bench counted %0d to %0d", addr, value, low, high));
+          fail($sformatf("counter at %h read %0d, the bench counted %0d to %0d before the read was accepted in cycle %0d", addr, value, low, high, ar_cycle));
       end
       ADDR_PARAMS: begin
         if (depth == 0) begin
@@ -1191,7 +1193,9 @@ module vcn_tb;
 
     // ISSUE PORTS
     for (int p = 0; p < 2; p++) begin
-      if (!pending_valid[p] && issue_wants(p)) begin
+      if (pending_valid[p] && issue_mode == ISSUE_RANDOM && chance(withdraw_percent))
+        pending_valid[p] = 1'b0;
+      else if (!pending_valid[p] && issue_wants(p)) begin
         pending_valid[p] = 1'b1;
         pending_mask[p] = next_mask(p);
         pending_tag[p] = 8'($urandom);
@@ -1468,6 +1472,7 @@ module vcn_tb;
     next_id = 0;
     depth = 0;
     settle_until = 0;
+    quiet_left = 0;
     policy = 2'b01;
     policy_old = 2'b01;
     policy_before_write = 2'b01;
@@ -1498,6 +1503,7 @@ module vcn_tb;
     return_last = '0;
     issue_mode = ISSUE_OFF;
     issue_percent = 100;
+    withdraw_percent = 0;
     issue_ports = 2'b11;
     mask_mode = MASK_UNIFORM;
     zero_masks = 1'b0;
@@ -2011,6 +2017,7 @@ module vcn_tb;
     settings = '{2'b01, 2'b11, 2'b00, 2'b10};
     issue_mode = ISSUE_RANDOM;
     issue_percent = 75;
+    withdraw_percent = 10;
     mask_mode = MASK_BURSTY;
     take_mode = TAKE_RANDOM;
     take_percent = 70;
@@ -2020,7 +2027,10 @@ module vcn_tb;
     return_mode = RETURN_STALLS;
     foreach (settings[i]) begin
       set_policy(settings[i]);
-      cycles(1000);
+      take_percent = 70;
+      cycles(600);
+      take_percent = 35;
+      cycles(400);
     end
     set_policy(2'b01);
     if (!fifo_full_seen)
