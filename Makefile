@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 LEVELS := vcn_tile vcn
 
 RTL := rtl/vcn_pkg.sv $(filter-out rtl/vcn_pkg.sv,$(wildcard rtl/*.sv))
-TB := $(wildcard tb/*.sv)
+TB := tb/vcn_tb_pkg.sv tb/vcn_tb.sv
 CELL_MODELS := $(wildcard tb/models/*.v)
 TEST ?= smoke
 
