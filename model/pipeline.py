@@ -172,7 +172,8 @@ class CycleModel:
                 group.accepted = self.cycle
                 group.count = popcount(group.mask)
                 self.accepted.append(group)
-                self.marks[group.index] = (self.forward_flips, self.return_flips)
+                self.marks[group.index] = (
+                    self.forward_flips + self.return_flips, self.hold_cycles, self.fifo_full_cycles)
                 self.waiting_return.append(group)
                 return group
         return None
@@ -381,9 +382,8 @@ class CycleModel:
                 raise AssertionError("groups did not return")
         span = self.accepted[last].accepted - self.accepted[warmup].accepted
         measured = self.accepted[warmup:last]
-        start_flips = self.marks[warmup]
-        end_flips = self.marks[last]
-        flips = end_flips[0] - start_flips[0] + end_flips[1] - start_flips[1]
+        flips, holds, fifo_full = (
+            end - start for start, end in zip(self.marks[warmup], self.marks[last]))
         forward_times = [g.written - g.accepted for g in self.accepted[:last]]
         return {
             "depth": self.depth,
@@ -391,8 +391,8 @@ class CycleModel:
             "cycles": span,
             "groups_per_cycle": groups / span,
             "max_forward_cycles": max(forward_times),
-            "hold_cycles": self.hold_cycles,
-            "fifo_full_cycles": self.fifo_full_cycles,
+            "hold_cycles": holds,
+            "fifo_full_cycles": fifo_full,
             "max_fifo": self.max_fifo,
             "mean_count": sum(g.count for g in measured) / groups,
             "switch_flips_per_cycle": flips / span,
