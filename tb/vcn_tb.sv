@@ -6,8 +6,8 @@ module vcn_tb;
 
   // CLOCKS AND RESETS
   real  period_ns;
-  real  edge_time;
-  real  reset_time;
+  real  edge_time = -1.0;
+  real  reset_time = -1.0;
   logic clk;
   logic axi_clk;
   logic rst_n;
@@ -159,11 +159,12 @@ module vcn_tb;
   } axi_op_t;
 
   // RUN CONTROL
+  // Gate-level runs fill uninitialised bench variables, so these start cleared.
   string  test_name;
-  int     errors;
-  bit     started;
-  bit     armed;
-  bit     axi_armed;
+  int     errors = 0;
+  bit     started = 1'b0;
+  bit     armed = 1'b0;
+  bit     axi_armed = 1'b0;
   longint cyc;
   longint cycle_limit;
   longint last_progress;
@@ -260,7 +261,9 @@ module vcn_tb;
   bit     zero_masks;
   int     dense_left;
   logic [31:0] script [2][$];
+  logic [31:0] virus_lead;
   logic [31:0] virus_sequence [$];
+  longint virus_accepted;
   int     virus_index [2];
   int     take_mode;
   int     take_percent;
@@ -687,6 +690,11 @@ module vcn_tb;
     grp[slot].result_ready = 1'b0;
     grp[slot].result_done = 1'b0;
     grp[slot].ret_expect = '0;
+    if (mask_mode == MASK_VIRUS) begin
+      if (pending_mask[port] != virus_mask(virus_accepted))
+        fail($sformatf("power virus mask %h accepted as group %0d, the sequence has %h there", pending_mask[port], virus_accepted, virus_mask(virus_accepted)));
+      virus_accepted++;
+    end
     pipe[0] = id;
     ret_queue.push_back(id);
     if (ret_queue.size() > TAG_FIFO_DEPTH)
@@ -1138,6 +1146,16 @@ module vcn_tb;
   endtask
 
   // STIMULUS
+  function automatic logic [31:0] virus_mask(longint index);
+    longint length;
+    longint position;
+    if (index == 0)
+      return virus_lead;
+    length = longint'(virus_sequence.size());
+    position = (index - 1) % length;
+    return virus_sequence[position];
+  endfunction
+
   function automatic logic [31:0] next_mask(int port);
     if (mask_mode == MASK_SCRIPT)
       return script[port].pop_front();
@@ -1168,7 +1186,7 @@ module vcn_tb;
       end
       MASK_VIRUS: begin
         logic [31:0] mask;
-        mask = virus_sequence[virus_index[port] % virus_sequence.size()];
+        mask = virus_mask(virus_index[port]);
         virus_index[port] += 2;
         return mask;
       end
@@ -1296,6 +1314,8 @@ module vcn_tb;
     s_axi_wdata = s_axi_wvalid ? op.write_data : $urandom;
     s_axi_wstrb = s_axi_wvalid ? op.write_strobe : 4'($urandom);
     s_axi_araddr = s_axi_arvalid ? op.read_addr : 12'($urandom);
+    s_axi_awprot = 3'($urandom);
+    s_axi_arprot = 3'($urandom);
     if (op_active)
       op_age++;
   endtask
@@ -1510,6 +1530,7 @@ module vcn_tb;
     dense_left = 0;
     virus_index[0] = 0;
     virus_index[1] = 1;
+    virus_accepted = 0;
     take_mode = TAKE_ALWAYS;
     take_percent = 100;
     stall_enter = 18;
@@ -1678,9 +1699,27 @@ module vcn_tb;
   task automatic test_power_virus();
     longint window;
     cycle_limit = 20000;
-    virus_sequence = '{32'h5C74_F97F, 32'h7A78_B8F9};
+    virus_lead = 32'h5C74_F97F;
+    virus_sequence = '{32'h7A78_B8F9, 32'h5C74_F97F};
     issue_mode = ISSUE_ALWAYS;
+    take_mode = TAKE_ALWAYS;
+
+    // A group with no active element leaves the offset and the kept settings
+    // at their reset values and fixes the round-robin priority, so both ports
+    // can start together with the lead mask on the port that wins.
+    mask_mode = MASK_SCRIPT;
+    script[0].push_back(32'h0);
+    issue_ports = 2'b01;
+    while (accepted_total == 0)
+      @(step_done);
+    issue_ports = 2'b00;
+    cycles(3);
+    if (priority_port < 0)
+      fail("round-robin priority unknown after the first group");
+    virus_index[priority_port == 1 ? 1 : 0] = 0;
+    virus_index[priority_port == 1 ? 0 : 1] = 1;
     mask_mode = MASK_VIRUS;
+    issue_ports = 2'b11;
     take_mode = TAKE_ALWAYS;
     result_min = 2;
     result_max = 2;
