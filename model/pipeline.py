@@ -61,10 +61,10 @@ class Workload:
     def next_mask(self):
         rng = self.group_random
         if self.name == "power_virus":
-            lead, cycle = self.virus_masks
-            if self.drawn < len(lead):
-                return lead[self.drawn]
-            return cycle[(self.drawn - len(lead)) % len(cycle)]
+            opening, cycle = self.virus_masks
+            if self.drawn < len(opening):
+                return opening[self.drawn]
+            return cycle[(self.drawn - len(opening)) % len(cycle)]
 
         # 20% of groups in dense runs of eight: a run starts at 1 draw in 33
         if self.name == "stress20":
@@ -105,14 +105,13 @@ class CycleModel:
     """Forward pipeline, write grant, staging banks, lanes, tag FIFO and return path."""
 
     def __init__(self, depth, workload, return_latency=4, fifo_entries=32,
-                 rotation="round_robin", arbitration="round_robin", check_data=True):
+                 rotation="round_robin", arbitration="round_robin"):
         self.depth = depth
         self.workload = workload
         self.return_latency = return_latency
         self.fifo_entries = fifo_entries
         self.rotation = rotation
         self.arbitration = arbitration
-        self.check_data = check_data
 
         self.cycle = 0
         self.stages = [None] * FORWARD_STAGES
@@ -144,15 +143,12 @@ class CycleModel:
         self.res_ready = False
         self.waiting_return = collections.deque()
         self.return_pipe = collections.deque()
-        self.ret_ready = True
 
         self.hold_cycles = 0
         self.fifo_full_cycles = 0
         self.max_fifo = 0
-        self.max_forward = 0
         self.forward_flips = 0
         self.return_flips = 0
-        self.flip_log = []
         self.returned_count = 0
         self.marks = {}
 
@@ -199,14 +195,12 @@ class CycleModel:
                 else:
                     entry = self.banks[p][pointer % self.depth]
                 group = self.expected[p].popleft()
-                if self.check_data:
-                    if entry is None or entry[0] is not group:
-                        raise AssertionError(
-                            f"cycle {self.cycle} position {p}: operand of the wrong group")
-                    source = group.sources[p]
-                    if entry[1] != group.data[source]:
-                        raise AssertionError(f"cycle {self.cycle} position {p}: wrong operand")
-                    self.results.setdefault(group.index, {})[p] = lane_result(entry[1], p)
+                if entry is None or entry[0] is not group:
+                    raise AssertionError(
+                        f"cycle {self.cycle} position {p}: operand of the wrong group")
+                if entry[1] != group.data[group.sources[p]]:
+                    raise AssertionError(f"cycle {self.cycle} position {p}: wrong operand")
+                self.results.setdefault(group.index, {})[p] = lane_result(entry[1], p)
                 self.taken[p] += 1
                 if group.first_taken < 0:
                     group.first_taken = self.cycle
@@ -237,22 +231,24 @@ class CycleModel:
                 self.return_settings = settings
                 self.return_pipe.append((self.cycle + self.return_latency, head, settings))
 
+        # lane_res_ready is registered, so it is set here for the group at the head next cycle
         next_head = self.waiting_return[0] if self.waiting_return else None
         self.res_ready = next_head is None or next_head.count > 0
 
+        # ret_ready is high in every modelled run, so a presented beat is taken at once
         popped = 0
-        if self.return_pipe and self.return_pipe[0][0] <= self.cycle and self.ret_ready:
+        if self.return_pipe and self.return_pipe[0][0] <= self.cycle:
             _, group, settings = self.return_pipe.popleft()
             if group.index != self.returned_count:
                 raise AssertionError(f"cycle {self.cycle}: return out of order")
-            if self.check_data:
-                self.check_return(group, settings)
+            self.check_return(group, settings)
             group.returned = self.cycle
             self.returned_count += 1
             popped = 1
         return popped
 
     def check_return(self, group, settings):
+        # positions outside the set carry a marker, so a leak into an active element shows
         results = self.results.pop(group.index, {})
         lane_data = [results.get(p, 0xDEAD0000 + p) for p in range(ELEMENTS)]
         through = backward(lane_data, settings)
@@ -278,15 +274,14 @@ class CycleModel:
     def staging_write(self, group):
         if self.write_q != group.targets:
             raise AssertionError(f"cycle {self.cycle}: write vector does not match group")
-        staged = forward(group.data, group.settings) if self.check_data else None
+        staged = forward(group.data, group.settings)
         vector = group.targets
         p = 0
         while vector:
             if vector & 1:
                 if self.written[p] - self.tile_pointer[p] >= self.depth:
                     raise AssertionError(f"cycle {self.cycle} position {p}: bank overrun")
-                value = staged[p] if staged else None
-                self.banks[p][self.written[p] % self.depth] = (group, value)
+                self.banks[p][self.written[p] % self.depth] = (group, staged[p])
                 self.written[p] += 1
                 self.expected[p].append(group)
             vector >>= 1
@@ -328,7 +323,6 @@ class CycleModel:
             elif self.write_q:
                 raise AssertionError(f"cycle {self.cycle}: write without a group")
             leaving.written = self.cycle
-            self.max_forward = max(self.max_forward, self.cycle - leaving.accepted)
         elif self.write_q:
             raise AssertionError(f"cycle {self.cycle}: write while held")
 
@@ -371,14 +365,14 @@ class CycleModel:
         self.arbitrate(group, fifo_room and not next_hold)
         self.cycle += 1
 
-    def run(self, groups, warmup=200, settle=200):
+    def run(self, groups, warmup=200):
         """Run until warmup + groups are accepted and every one of them has returned."""
         last = warmup + groups
         while len(self.accepted) <= last:
             self.step()
         while self.returned_count < last:
             self.step()
-            if self.cycle > self.accepted[last].accepted + settle * 10:
+            if self.cycle > self.accepted[last].accepted + 2000:
                 raise AssertionError("groups did not return")
         span = self.accepted[last].accepted - self.accepted[warmup].accepted
         measured = self.accepted[warmup:last]

@@ -4,8 +4,8 @@ from model.network import FULL_MASK, SettingsGenerator
 from model.pipeline import CycleModel, Workload
 
 
-def fixed(masks, lead=()):
-    return Workload("power_virus", 1, virus_masks=(list(lead), list(masks)))
+def fixed(masks):
+    return Workload("power_virus", 1, virus_masks=([], list(masks)))
 
 
 # TIMING WITHOUT CONFLICTS

@@ -14,8 +14,8 @@ def recorded_figure():
     return float(match.group(1))
 
 
-def sequence_figure(lead, masks):
-    offset = sum(popcount(mask) for mask in lead) % ELEMENTS
+def sequence_figure(opening, masks):
+    offset = sum(popcount(mask) for mask in opening) % ELEMENTS
     return 2 * virus.flips_per_group(masks, offset)
 
 
@@ -35,22 +35,22 @@ def test_pair_optimum_matches_simulation():
 def test_bound_covers_every_sequence_found():
     bound, _, _ = virus.best_pair("bound")
     pair, _, _ = virus.best_pair("periodic")
-    lead, masks = read_virus_file()
+    opening, masks = read_virus_file()
     assert pair <= bound < virus.simple_bound()
-    assert sequence_figure(lead, masks) / 2 <= bound
+    assert sequence_figure(opening, masks) / 2 <= bound
 
 
 # CHOSEN SEQUENCE
 def test_virus_file_reaches_its_figure():
-    lead, masks = read_virus_file()
-    assert sequence_figure(lead, masks) == pytest.approx(recorded_figure())
+    opening, masks = read_virus_file()
+    assert sequence_figure(opening, masks) == pytest.approx(recorded_figure())
     broken = [masks[0] ^ 0x3] + masks[1:]
-    assert sequence_figure(lead, broken) != pytest.approx(recorded_figure())
+    assert sequence_figure(opening, broken) != pytest.approx(recorded_figure())
 
 
 def test_virus_runs_one_group_per_cycle():
-    lead, masks = read_virus_file()
-    result = CycleModel(4, Workload("power_virus", 1, virus_masks=(lead, masks))).run(600, warmup=50)
+    opening, masks = read_virus_file()
+    result = CycleModel(4, Workload("power_virus", 1, virus_masks=(opening, masks))).run(600, warmup=50)
     assert result["groups_per_cycle"] == 1.0
     assert result["hold_cycles"] == 0
     assert result["switch_flips_per_cycle"] == pytest.approx(recorded_figure(), rel=0.01)
