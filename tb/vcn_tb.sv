@@ -1699,8 +1699,10 @@ module vcn_tb;
   task automatic test_power_virus();
     longint window;
     cycle_limit = 20000;
-    virus_lead = 32'h5C74_F97F;
-    virus_sequence = '{32'h7A78_B8F9, 32'h5C74_F97F};
+    // Masks from the reference model's search (tests/cases/power_virus_masks.hex)
+    virus_lead = 32'h0000_003F;
+    virus_sequence = '{32'hAEDB_B5F4, 32'h5425_CC10, 32'hAB7B_99DB, 32'h5425_CC10,
+                       32'hAEDB_B5F4, 32'h5425_CC10, 32'hAB7B_99DE, 32'h5425_CC10};
     issue_mode = ISSUE_ALWAYS;
     take_mode = TAKE_ALWAYS;
 
