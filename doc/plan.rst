@@ -405,6 +405,85 @@ achieved per cycle (``FIGURE switch_flips_per_cycle``). Switches that carry only
 inactive elements keep their previous setting, as in normal traffic, and no
 logic exists only to raise power.
 
+The reference model searched the mask sequences. The bench sends one opening
+group ``0000003f`` after reset, which sets the running offset to 6, and then
+repeats the eight masks ``aedbb5f4 5425cc10 ab7b99db 5425cc10 aedbb5f4
+5425cc10 ab7b99de 5425cc10`` (21 and 11 active elements in turn). Both
+generators see the same group order, so both networks flip alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch flips per group, one network
+     - value
+   * - reached by the sequence above
+     - 107 (214 per cycle in both networks)
+   * - best two-mask alternation
+     - 101
+   * - bound over every mask sequence, from an exact program over aligned
+       blocks
+     - 115.5
+   * - simple bound: 80 compaction switches and 46 rotation switches
+     - 126
+
+The simple bound follows from the rotation rule. Stage 9 follows ``r[0]`` alone,
+and of any two offsets at most 46 of the 64 switches of stages 6 to 9 differ.
+Stages 1 to 4 reach 45 of their 64 possible flips in the chosen sequence, which
+is where the remaining gap lies.
+
+Throughput by depth
+~~~~~~~~~~~~~~~~~~~
+
+The reference model runs the forward pipeline, the write grant, the tag FIFO
+and the lane model of the mixed-sparsity run cycle by cycle, with a return
+latency of four cycles (R0 to R4). Figures are the mean over eight seeds of
+5,000 groups each, after 200 groups of warm-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_DEPTH``
+     - groups per cycle
+     - seed spread
+     - longest forward time (cycles)
+     - cycles held
+     - ``stress20``
+   * - 2
+     - 0.662
+     - 0.655 to 0.668
+     - 31
+     - 33.8%
+     - 0.488
+   * - 3
+     - 0.847
+     - 0.842 to 0.852
+     - 24
+     - 15.3%
+     - 0.664
+   * - 4
+     - 0.937
+     - 0.931 to 0.947
+     - 22
+     - 6.3%
+     - 0.778
+   * - 5
+     - 0.977
+     - 0.972 to 0.982
+     - 19
+     - 2.3%
+     - 0.850
+   * - 6
+     - 0.991
+     - 0.986 to 0.995
+     - 16
+     - 0.9%
+     - 0.896
+
+The 0.9 goal holds from depth 4. The tag FIFO's occupancy reaches 31 to 32
+entries from depth 4 up, so the 32 entries are just enough for a return latency
+of four cycles. With eight cycles of return latency depth 4 loses 0.002 groups
+per cycle.
+
 Power grid
 ----------
 
@@ -428,3 +507,31 @@ straps over a hot band could fall in neither share. The per-instance IR map is
 therefore built from one flat run, with the tile's extracted grid and located
 power-virus cell currents placed eight times under the top mesh, and is held to
 2.5% on each rail at 1.0 times the power-virus power.
+
+Size and staging depth
+----------------------
+
+The tile was synthesized with the flow's own settings (LVT, slow corner,
+scan flops swapped later) at three depths. The rule is to take the depth whose
+tile comes nearest the planned 23,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_DEPTH``
+     - tile cells
+     - tile cell area (um2)
+   * - 4
+     - 22,320
+     - 2,994
+   * - 5
+     - 24,443
+     - 3,285
+   * - 6
+     - 24,673
+     - 3,365
+
+Depth 4 comes nearest, 3% below the estimate, so ``STAGE_DEPTH`` stays at 4 and
+the planned size and the 0.9 figure stand as planned. Depth 5 is larger than
+the step in flops alone suggests, because its pointers wrap at a count that is
+not a power of two.
