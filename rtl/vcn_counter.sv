@@ -6,11 +6,22 @@ module vcn_counter (
   output logic [31:0] value
 );
 
+  // The event is registered before the increment, so that a late input (an
+  // issue valid) never starts the carry chain. The count of the previous
+  // cycle is added on the way out, and the value read still includes every
+  // event up to the cycle before the read.
+  logic        counted;
+  logic [31:0] total;
+
+  assign value = (counted && total != '1) ? total + 32'd1 : total;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      value <= '0;
-    end else if (event_in && value != '1) begin
-      value <= value + 32'd1;
+      counted <= 1'b0;
+      total <= '0;
+    end else begin
+      counted <= event_in;
+      total <= value;
     end
   end
 
