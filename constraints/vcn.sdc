@@ -1,0 +1,85 @@
+# CLOCKS
+# axi_clk is clk divided by two outside the block and phase aligned with it,
+# so the two are timed together.
+create_clock -name clk -period 937.5 [get_ports clk]
+create_clock -name axi_clk -period 1875 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# The implementation flow sets FLOW_FREE_SCAN and leaves both controls free,
+# so that the shift paths between scan flops get hold repair along with the rest.
+if {![info exists ::env(FLOW_FREE_SCAN)]} {
+  # Functional mode: scan_en low, clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: the reset synchronizers are in use
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# REGISTER-FILE PORTS
+set register_file_inputs [get_ports {iss0_* iss1_* ret_*} -filter "direction == input"]
+set register_file_outputs [get_ports {iss0_* iss1_* ret_*} -filter "direction == output"]
+set_input_delay {*}$core -max 340 $register_file_inputs
+set_input_delay {*}$core -min 0 $register_file_inputs
+set_output_delay {*}$core -max 380 $register_file_outputs
+set_output_delay {*}$core -min 0 $register_file_outputs
+
+# LANE PORTS
+set lane_inputs [get_ports lane_* -filter "direction == input"]
+set lane_outputs [get_ports lane_* -filter "direction == output"]
+set_input_delay {*}$core -max 470 $lane_inputs
+set_input_delay {*}$core -min 0 $lane_inputs
+set_output_delay {*}$core -max 470 $lane_outputs
+set_output_delay {*}$core -min 0 $lane_outputs
+
+# AXI4-LITE
+set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+set_input_delay {*}$axi -max 840 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 840 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# RESETS
+# The reset-to-ready path runs through each synchronizer's asynchronous clear,
+# which OpenSTA traces only with this setting.
+set sta_preset_clear_arcs_enabled 1
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+
+# Both resets are asynchronous outside the block. Each clears its synchronizer
+# without a clock, and the synchronizer output gates the ready outputs at once.
+# A reset that falls one period of the ready's clock before an edge must have
+# cleared the readies by that edge, output budget included (OpenSTA subtracts
+# the output delay from the bound).
+set_max_delay -ignore_clock_latency 937.5 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1875 -from [get_ports axi_rst_n]
+# The AXI readies also wait for the core reset, and the issue readies for the
+# AXI reset, so each cross path gets the period of the ready's own clock.
+set_max_delay -ignore_clock_latency 1875 -from [get_ports rst_n] -to [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
+set_max_delay -ignore_clock_latency 937.5 -from [get_ports axi_rst_n] -to [get_ports {iss0_ready iss1_ready}]
+# Reset assertion is asynchronous, so it has no hold requirement.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# SCAN PORTS
+# No functional data passes the scan ports, but they keep half a period each
+# way so that no endpoint is left unconstrained.
+set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max 468 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 468 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
