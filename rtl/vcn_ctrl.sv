@@ -220,6 +220,7 @@ module vcn_ctrl
     .clk           (clk),
     .rst           (core_rst),
     .count_load    (f1_leave),
+    .set_select    (1'b1),
     .set_load      (f2_leave),
     .mask          (f1_mask),
     .offset        (f1_offset),

@@ -33,12 +33,15 @@ module vcn_return_ctrl
 
   // STATE
   // The next beat runs through three registers before the broadcast: the
-  // FIFO read, the prefix counts and the settings. beat_* is the broadcast
-  // stage, and r0..r2 with ret_valid follow the tiles' four return registers.
+  // FIFO read, the prefix counts (two slots) and the settings. beat_* is the
+  // broadcast stage, and r0..r2 with ret_valid follow the tiles' four return
+  // registers.
   logic read_valid;
   logic [ELEMENTS-1:0] read_mask;
   logic [POS_BITS-1:0] read_offset;
-  logic staged_valid;
+  logic [1:0] staged_valid;
+  logic write_slot;
+  logic read_slot;
   logic beat_valid;
   logic beat_zero;
   logic [2:0] stage_valid;
@@ -52,25 +55,36 @@ module vcn_return_ctrl
   // A beat enters the tiles' R0 either from a lane transfer or, for a group
   // with no active element, as an inserted beat with an all-zero mask. Both
   // need the return stages to move in this cycle.
+  //
+  // The lane handshake arrives late in the cycle. Only the broadcast stage
+  // follows it. The count slots fill from registered state, and two slots
+  // are enough to refill the broadcast every cycle.
   logic insert_zero;
   logic lane_transfer;
   logic enter;
   logic beat_load;
-  logic staged_load;
+  logic count_write;
+  logic [1:0] count_load;
+  logic [1:0] read_select;
 
   assign lane_res_ready = ready_q && allow;
   assign lane_transfer = lane_res_valid && lane_res_ready;
   assign insert_zero = beat_valid && beat_zero && ret_move;
   assign enter = insert_zero || lane_transfer;
-  assign beat_load = staged_valid && (!beat_valid || enter);
-  assign staged_load = read_valid && (!staged_valid || beat_load);
-  assign gen_read = gen_available && (!read_valid || staged_load);
+  assign beat_load = staged_valid[read_slot] && (!beat_valid || enter);
+  assign count_write = read_valid && !staged_valid[write_slot];
+  assign count_load = count_write ? (write_slot ? 2'b10 : 2'b01) : 2'b00;
+  assign read_select = read_slot ? 2'b10 : 2'b01;
+  assign gen_read = gen_available && (!read_valid || count_write);
 
   // RETURN SETTINGS
-  vcn_settings u_settings (
+  vcn_settings #(
+    .SLOTS (2)
+  ) u_settings (
     .clk           (clk),
     .rst           (rst),
-    .count_load    (staged_load),
+    .count_load    (count_load),
+    .set_select    (read_select),
     .set_load      (beat_load),
     .mask          (read_mask),
     .offset        (read_offset),
@@ -115,7 +129,9 @@ module vcn_return_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      staged_valid <= 1'b0;
+      staged_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       beat_valid <= 1'b0;
       beat_zero <= 1'b0;
       stage_valid <= '0;
@@ -124,8 +140,10 @@ module vcn_return_ctrl
       ready_q <= 1'b0;
       ret_ready_q <= 1'b0;
     end else begin
-      read_valid <= gen_read || (read_valid && !staged_load);
-      staged_valid <= staged_load || (staged_valid && !beat_load);
+      read_valid <= gen_read || (read_valid && !count_write);
+      staged_valid <= (staged_valid & ~(beat_load ? read_select : 2'b00)) | count_load;
+      write_slot <= write_slot ^ count_write;
+      read_slot <= read_slot ^ beat_load;
       beat_valid <= beat_valid_next;
       beat_zero <= beat_zero_next;
       if (ret_move) begin

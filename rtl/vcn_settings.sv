@@ -1,10 +1,13 @@
 // Benes settings of one group from its mask and rotation offset, in two register stages.
 module vcn_settings
   import vcn_pkg::*;
-(
+#(
+  parameter int SLOTS = 1
+) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    count_load,
+  input  logic [SLOTS-1:0]        count_load,
+  input  logic [SLOTS-1:0]        set_select,   // one-hot
   input  logic                    set_load,
   input  logic [ELEMENTS-1:0]     mask,
   input  logic [POS_BITS-1:0]     offset,
@@ -62,20 +65,61 @@ module vcn_settings
   end
 
   // COUNT STAGE
+  // The return path keeps two slots here, so that the FIFO side can run on
+  // registered state while the settings side follows the lane handshake.
+  logic [ELEMENTS-1:0] slot_mask [SLOTS];
+  logic [POS_BITS:0]   slot_total [SLOTS];
+  logic [POS_BITS-1:0] slot_offset [SLOTS];
+  logic [4:0]          slot_prefix [SLOTS][16];
+  logic [2:0]          slot_quad [SLOTS][8];
+  logic [3:0]          slot_octet [SLOTS][4];
+  logic [4:0]          slot_half [SLOTS][2];
+
+  for (genvar n = 0; n < SLOTS; n++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (count_load[n]) begin
+        slot_mask[n] <= mask;
+        slot_total[n] <= total;
+        slot_offset[n] <= offset;
+        slot_prefix[n] <= even_prefix;
+        slot_quad[n] <= quad_count;
+        slot_octet[n] <= octet_count;
+        slot_half[n] <= half_count;
+      end
+    end
+  end
+
   logic [4:0] prefix_q [16];
   logic [2:0] quad_q [8];
   logic [3:0] octet_q [4];
   logic [4:0] half_q [2];
 
-  always_ff @(posedge clk) begin
-    if (count_load) begin
-      staged_mask <= mask;
-      staged_total <= total;
-      staged_offset <= offset;
-      prefix_q <= even_prefix;
-      quad_q <= quad_count;
-      octet_q <= octet_count;
-      half_q <= half_count;
+  always_comb begin
+    staged_mask = '0;
+    staged_total = '0;
+    staged_offset = '0;
+    prefix_q = '{default: '0};
+    quad_q = '{default: '0};
+    octet_q = '{default: '0};
+    half_q = '{default: '0};
+    for (int n = 0; n < SLOTS; n++) begin
+      if (set_select[n]) begin
+        staged_mask |= slot_mask[n];
+        staged_total |= slot_total[n];
+        staged_offset |= slot_offset[n];
+        for (int b = 0; b < 16; b++) begin
+          prefix_q[b] |= slot_prefix[n][b];
+        end
+        for (int b = 0; b < 8; b++) begin
+          quad_q[b] |= slot_quad[n][b];
+        end
+        for (int b = 0; b < 4; b++) begin
+          octet_q[b] |= slot_octet[n][b];
+        end
+        for (int b = 0; b < 2; b++) begin
+          half_q[b] |= slot_half[n][b];
+        end
+      end
     end
   end
 
@@ -116,6 +160,18 @@ module vcn_settings
   // active element keeps the value of the previous group.
   logic [79:0] compact;
   logic [79:0] previous;
+  logic [POS_BITS-1:0] last_offset;
+  logic [15:0] last_rotate;
+
+  // The previous compaction bits are read back from the settings register.
+  // Its stage 5 holds the compaction bit XOR the rotation bit, so the rotation
+  // bits of the last group's offset are removed again. This keeps 80 flops
+  // off the load enable, which follows a lane handshake in the return path.
+  for (genvar i = 0; i < 16; i++) begin : g_last_rotate
+    assign last_rotate[i] = last_offset[4] ^ (5'(i) + {1'b0, last_offset[3:0]} >= 5'd16);
+  end
+
+  assign previous = {settings[79:64] ^ last_rotate, settings[63:0]};
 
   for (genvar s = 1; s <= 5; s++) begin : g_compact
     localparam int HALF = 1 << (s - 1);
@@ -188,10 +244,10 @@ module vcn_settings
   always_ff @(posedge clk) begin
     if (rst) begin
       settings <= '0;
-      previous <= '0;
+      last_offset <= '0;
     end else if (set_load) begin
       settings <= {rotate[79:16], compact[79:64] ^ rotate[15:0], compact[63:0]};
-      previous <= compact;
+      last_offset <= staged_offset;
     end
   end
 
