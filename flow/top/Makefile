@@ -1,0 +1,46 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD := $(REPO_DIR)/build/flow/vcn
+
+# Four threads for every top run, whatever the caller passes.
+override NUM_CORES := 4
+
+# The platform's own list is replaced: DFFHQx4 has no scan twin, and SLVT
+# cells are kept out of synthesis so that they enter only through repair.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) *_ASAP7_75t_SL
+
+TILE_VIEWS ?= $(REPO_DIR)/build/flow/vcn_tile/results
+
+TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(REPO_DIR)/flow/top/config.mk \
+  NUM_CORES=$(NUM_CORES) \
+  TILE_VIEWS=$(TILE_VIEWS) \
+  WORK_HOME=$(TOP_BUILD) \
+  RESULTS_DIR=$(TOP_BUILD)/results \
+  LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(TOP_BUILD)/reports \
+  OBJECTS_DIR=$(TOP_BUILD)/objects
+
+.PHONY: top-synth top-geometry top-floorplan top-place top-report
+
+top-synth:
+	$(TOP_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+top-geometry:
+	$(PYTHON) $(REPO_DIR)/flow/top/floorplan.py --tile-lef $(TILE_VIEWS)/vcn_tile.lef --out $(TOP_BUILD)/floorplan \
+	  --sources $(REPO_DIR)/signoff/vcn_power.toml
+
+top-floorplan: top-synth top-geometry
+	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" floorplan
+	ODB=$(TOP_BUILD)/results/2_floorplan.odb SOURCES=$(REPO_DIR)/signoff/vcn_power.toml \
+	  openroad -exit -no_init $(REPO_DIR)/flow/top/check_sources.tcl
+
+top-place: top-floorplan
+	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" place
+
+top-report:
+	$(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=top_report
+	QT_QPA_PLATFORM=offscreen klayout -z -r $(REPO_DIR)/flow/top/layout_image.py \
+	  -rd shapes=$(TOP_BUILD)/reports/top_place_shapes.txt -rd out=$(TOP_BUILD)/reports/top_place.png
