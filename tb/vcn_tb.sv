@@ -1320,7 +1320,7 @@ module vcn_tb;
       op_age++;
   endtask
 
-  // TEST HELPERS
+  // TEST ROUTINES
   task automatic cycles(int count);
     repeat (count) @(step_done);
   endtask

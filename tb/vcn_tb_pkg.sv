@@ -1,4 +1,4 @@
-// Settings generators and helpers for the testbench's model of the network.
+// Settings generators and small functions for the testbench's model of the network.
 package vcn_tb_pkg;
 
   localparam int POSITIONS = 32;
