@@ -1,0 +1,37 @@
+TILE_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(TILE_DIR)/../..)
+
+export DESIGN_NAME = vcn_tile
+export DESIGN_NICKNAME = vcn_tile
+export PLATFORM = asap7
+
+# SYNTHESIS
+export VERILOG_FILES = $(addprefix $(REPO_DIR)/rtl/,vcn_pkg.sv vcn_clock_gate.sv vcn_benes_stage.sv vcn_stage_bank.sv vcn_tile.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(REPO_DIR)/constraints/vcn_tile.sdc
+export FLOW_FREE_SCAN = 1
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+export TILE_FLOW_DIR = $(TILE_DIR)
+export DIE_AREA := $(shell python3 $(TILE_DIR)/floorplan.py die)
+export CORE_AREA := $(shell python3 $(TILE_DIR)/floorplan.py core)
+export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
+export PRE_FLOORPLAN_TCL = $(TILE_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TILE_DIR)/post_floorplan.tcl
+export PDN_TCL = $(TILE_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+export HOLD_SLACK_MARGIN = 15
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(TILE_DIR)/post_global_place.tcl
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/post_detail_place.tcl

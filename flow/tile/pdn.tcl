@@ -1,0 +1,32 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TILE GRID
+# M6 straps are the tile's pins, for the top's M7 straps to land on.
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# BENES ROWS
+# The rows between the two register bands hold the Benes stages, where the
+# switching current is densest. A second set of M6 straps halves the pitch
+# there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set south_top [[lindex [[$block findRegion south_registers] getBoundaries] 0] yMax]
+set north_bottom [[lindex [[$block findRegion north_registers] getBoundaries] 0] yMin]
+set first [expr {double($south_top - [$core yMin]) / $micron}]
+set last [expr {double($north_bottom - [$core yMin]) / $micron}]
+set offset [expr {3.213 + 5.4 * ceil(($first - 3.213) / 5.4)}]
+set count [expr {int(floor(($last - 0.672 - $offset) / 5.4)) + 1}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $offset -number_of_straps $count
+
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}

@@ -1,0 +1,2 @@
+# Port, feedthrough, scan and repair buffers came after the grid was built.
+global_connect

@@ -1,0 +1,41 @@
+# SCAN FLOP SWAP
+# OpenROAD's scan_replace crashes on ASAP7, so each DFFHQN is replaced by its
+# SDFH twin here. The twin has only QN as well, so every chain inverts. Until
+# the chains are stitched after global placement, each scan input takes its
+# own flop's output, which adds no pull to the placer.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL)$} $master -> drive flavour]} continue
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 902 "No scan twin for $master"
+  }
+
+  set name [$inst getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set data_net [[$inst findITerm D] getNet]
+  set output_net [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  [$scan_inst findITerm CLK] connect $clock_net
+  [$scan_inst findITerm D] connect $data_net
+  [$scan_inst findITerm QN] connect $output_net
+  [$scan_inst findITerm SE] connect $scan_enable
+  [$scan_inst findITerm SI] connect $output_net
+  incr swapped
+}
+
+set left 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} { incr left }
+}
+if {$left} {
+  utl::error FLW 903 "$left flops have no scan twin"
+}
+utl::info FLW 904 "Swapped $swapped flops for scan flops"
