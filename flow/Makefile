@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 8
+# Eight threads for every tile run, whatever the caller passes.
+override NUM_CORES := 8
 REPO_DIR := $(abspath ..)
 PYTHON ?= python3
 

@@ -5,6 +5,7 @@ estimate_parasitics -placement
 
 report_tns -digits 1
 report_wns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
@@ -17,6 +18,8 @@ foreach {label endpoints} {
   puts "\n$label"
   report_checks -path_delay max -corner slow -to [get_ports $endpoints] -format end -group_path_count 3
 }
+puts "\nregister to register"
+report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] -format end -group_path_count 5
 puts "\nregisters"
 report_checks -path_delay max -corner slow -to [all_registers -data_pins] -format end -group_path_count 20
 report_checks -path_delay max -corner slow -to [all_registers -data_pins] -fields {slew cap fanout} -digits 1
