@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+
 # Eight threads for every tile run, whatever the caller passes.
 override NUM_CORES := 8
 REPO_DIR := $(abspath ..)

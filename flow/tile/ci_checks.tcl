@@ -1,3 +1,4 @@
+# UNMATCHED QUERIES
 # Every name in the constraints must match something, so each query that
 # finds nothing is counted before the constraints are read.
 set ::unmatched {}
