@@ -20,7 +20,7 @@ TILE_MAKE = $(MAKE) -C $(FLOW_HOME) \
   REPORTS_DIR=$(TILE_BUILD)/reports \
   OBJECTS_DIR=$(TILE_BUILD)/objects
 
-.PHONY: tile-synth tile-floorplan tile-place tile-report tile-ci-checks tile-ci tile-bad-input tile-clean
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-report tile-ci-checks tile-ci tile-bad-input tile-clean
 
 # TILE STAGES
 tile-synth:
@@ -28,6 +28,9 @@ tile-synth:
 
 tile-floorplan: tile-synth
 	$(TILE_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" floorplan
+
+tile-global-place: tile-floorplan
+	$(TILE_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" $(TILE_BUILD)/results/3_3_place_gp.odb
 
 tile-place: tile-floorplan
 	$(TILE_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" place
