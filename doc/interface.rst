@@ -65,13 +65,16 @@ high. Ready never depends on a valid of the same cycle. Both readies are low
 while a staging conflict holds the forward path, while the tag FIFO is full, and
 while either reset is in effect.
 
-When both ports are valid the POLICY register decides. Under round-robin
-arbitration (``PORT0_FIRST`` = 0) the ready for the next cycle goes to the
-port that did not transfer last, unless its valid was low in the cycle in which
-the decision was made, in which case it goes to the other port. So with both
-ports valid every cycle, transfers alternate between the ports. Under port 0
-first (``PORT0_FIRST`` = 1) the ready goes to port 0 whenever ``iss0_valid``
-was high in the deciding cycle, and to port 1 otherwise. A port's valid may be
+The ready for a cycle is decided in the cycle before it, from the valids of
+that deciding cycle. A port whose valid was low then gets no ready, so a port
+that raises its valid waits at least one cycle for ready, and if neither port
+was valid no port is ready. When both were valid the POLICY register decides.
+Under round-robin arbitration (``PORT0_FIRST`` = 0) the ready goes to the port
+that did not make the most recent transfer, counting a transfer in the deciding
+cycle itself, and to port 0 if no transfer has happened since the core reset.
+So with both ports valid every cycle, transfers alternate between the ports.
+Under port 0 first (``PORT0_FIRST`` = 1) the ready goes to port 0 whenever
+``iss0_valid`` was high in the deciding cycle. A port's valid may be
 withdrawn before it is taken.
 
 Function
@@ -258,8 +261,9 @@ AXI4-Lite port
 
 The port has a 12-bit address and 32-bit data on ``axi_clk``
 (``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``,
-``awprot`` and ``arprot`` ignored). Every response is OKAY. Unmapped addresses
-read as zero and ignore writes. A write updates only the bytes whose ``wstrb``
+``awprot`` and ``arprot`` ignored). Every response is OKAY. Registers are decoded on
+address bits 11:2, so bits 1:0 are ignored. Unmapped addresses read as zero
+and ignore writes. A write updates only the bytes whose ``wstrb``
 bit is set. AW and W may arrive in either order or together. The write takes
 effect once both have been accepted, and B follows. Each ready is registered
 and stays low until the previous transaction's B or R handshake has completed.
