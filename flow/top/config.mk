@@ -43,6 +43,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
 export FLOORPLAN_SETTINGS = $(TOP_BUILD)/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+# The macro placer then finds every tile fixed and places nothing, but it
+# still checks that each tile with its halo fits the core height.
+export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_DIR)/pdn.tcl

@@ -26,12 +26,12 @@ CLOCK_STRIP = 8.0
 SOUTH_STRIP = CORE_MARGIN + 4 * ROW_HEIGHT
 
 # SPINE
-# First synthesis of the top: 2,271 um2 of shared logic with 2,785 DFFHQNx1.
+# Synthesis of the top: 2,336 um2 of shared logic with 2,884 DFFHQNx1.
 # The swap to SDFHx1 adds 0.0729 um2 a flop, and the kit has grown 8 to 24%
 # from the scan netlist to routing, so we size the spine for the middle of
 # that range at the tile's 52%, over the full core height.
-SPINE_SYNTH_AREA = 2271.0
-SPINE_FLOPS = 2785
+SPINE_SYNTH_AREA = 2336.0
+SPINE_FLOPS = 2884
 SPINE_SCAN_AREA = SPINE_SYNTH_AREA + SPINE_FLOPS * (0.3645 - 0.2916)
 GROWTH = 1.16
 SPINE_UTILIZATION = 0.52

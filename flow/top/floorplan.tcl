@@ -17,6 +17,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each broadcast output must face its neighbour's input at the same height
+set links 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match bcast_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other eq $iterm} continue
+      if {[[$iterm getBBox] yMin] != [[$other getBBox] yMin]} {
+        utl::error FLW 929 "[$inst getName]/[[$iterm getMTerm] getName] does not face its neighbour"
+      }
+      incr links
+    }
+  }
+}
+utl::info FLW 919 "$links broadcast links face their neighbours"
+
 # SPINE FENCE
 # Shared logic stays in the spine. Buffers that repair adds later join the
 # fence before detailed placement if they land inside it.
@@ -77,6 +94,10 @@ foreach inst [$block getInsts] {
     }
     place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x $y] \
       -pin_size [list $width $pin_length] -force_to_die_boundary
+    set placed_box [$bterm getBBox]
+    if {[$placed_box xMin] + [$placed_box xMax] != [$box xMin] + [$box xMax]} {
+      utl::error FLW 928 "[$bterm getName] moved off the line of [$inst getName]/[$mterm getName]"
+    }
     incr placed
   }
 }

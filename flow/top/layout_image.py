@@ -2,7 +2,7 @@ import pya
 
 STYLE = {                                       # kind: (fill, frame, dither pattern, order)
     "die": (0xFFFFFF, 0x000000, 1, 0),
-    "tile": (0xD8E4F0, 0x1F4E79, 0, 1),
+    "tile": (0xD8E4F0, 0xFFFFFF, 0, 1),
     "spine": (0xFFF2CC, 0xBF9000, 0, 2),
     "cell": (0x70AD47, 0x548235, 0, 3),
     "m9_VDD": (0xC00000, 0xC00000, 2, 4),
@@ -33,8 +33,9 @@ for kind, (fill, frame, dither, order) in STYLE.items():
     properties.fill_color = fill
     properties.frame_color = frame
     properties.dither_pattern = dither
+    properties.width = 3 if kind == "tile" else 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(out, 1800, 300)
+view.save_image(out, 2400, 400)
 print(f"wrote {out}")

@@ -66,6 +66,7 @@ report_checks -path_delay max -scenes slow -to [far_pins 384 384] -format full_c
 
 # CELLS AND SPINE UTILIZATION
 set cells 0
+set slvt 0
 set area 0
 set spine_area 0
 set outside 0
@@ -74,6 +75,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
   incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
   set cell_area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
   set area [expr {$area + $cell_area}]
   lassign [$inst getLocation] x y
@@ -86,7 +88,8 @@ foreach inst [$block getInsts] {
   }
 }
 set spine_size [expr {($x2 - $x1) * ($y2 - $y1)}]
-say "cells: $cells standard cells, [format %.0f $area] um2, $outside of them outside the spine"
+say "cells: $cells standard cells, [format %.0f $area] um2, $outside of them outside the spine,\
+  [format %.1f [expr {100.0 * $slvt / $cells}]]% SLVT"
 say "spine: [format %.1f [expr {100.0 * $spine_area / $spine_size}]]% of [format %.0f $spine_size] um2"
 close $report
 
