@@ -15,13 +15,13 @@ CORE_MARGIN = 4 * ROW_HEIGHT                    # die edge to core
 # broadcast on its spine-facing edge.
 WEST_TILES = ["u_tile3", "u_tile2", "u_tile1", "u_tile0"]
 EAST_TILES = ["u_tile4", "u_tile5", "u_tile6", "u_tile7"]
-CHANNEL_SITES = 74                              # 4.0 um between neighbours
+CHANNEL_SITES = 74                              # about 4 um between neighbours
 END_SITES = 74                                  # die edge to the outer tiles
 
 # The north strip carries the top clock trunk over every tile. The south strip
-# holds no rows, because each lane pin of the top meets its tile pin straight
-# across it: the core margin and four more rows, which the 2 um row halo of the
-# tiles clears.
+# is the core margin and four more rows, which the 2 um row halo of the tiles
+# clears, so it holds no cells. Each lane pin of the top meets its tile pin
+# straight across it.
 CLOCK_STRIP = 8.0
 SOUTH_STRIP = CORE_MARGIN + 4 * ROW_HEIGHT
 
@@ -43,15 +43,12 @@ BUMP_PITCH = 50.0
 BUMP_SIZE = 20.0
 BUMP_NETS = ["VDD", "VSS"]
 
-# M9 straps under each pad, 1.6 um wide on a 4 um pitch, five to a pad. At
-# 2.5 W/mm2 a pad feeds about 14 mA, and the wide M8 mesh below spreads it
-# across the 100 um to the next pad of the same rail.
+# M9 straps under each pad, 1.6 um wide on a 4 um pitch, five to a pad. Each
+# pad of a rail feeds about 5,000 um2, 14 to 18 mA at 2 to 2.5 W/mm2, and the
+# wide M8 mesh below spreads it across the 100 um to the next pad column of
+# the same rail.
 M9_WIDTH = 1.6
 M9_OFFSETS = [-8.0, -4.0, 0.0, 4.0, 8.0]
-
-
-def snap(value, grid):
-    return round(value / grid) * grid
 
 
 def fmt(value):
