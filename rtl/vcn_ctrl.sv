@@ -82,6 +82,18 @@ module vcn_ctrl
     .rst_out_n (axi_rst_sync_n)
   );
 
+  // The AXI readies see the core reset through a synchronizer of their own.
+  // Released by the core synchronizer instead, a ready would leave on a clk
+  // edge between two axi_clk edges and have 67 ps to reach its pin.
+  logic core_rst_axi_n;
+
+  vcn_sync_reset u_core_axi_sync (
+    .clk       (axi_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_axi_n)
+  );
+
   assign core_rst = !core_rst_n;
   assign axi_rst = !axi_rst_sync_n;
 
@@ -101,7 +113,7 @@ module vcn_ctrl
   vcn_axi_slave u_axi (
     .clk            (axi_clk),
     .rst            (axi_rst),
-    .allow          (axi_rst_sync_n && core_rst_n),
+    .allow          (axi_rst_sync_n && core_rst_axi_n),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
