@@ -64,7 +64,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/network.py",
-  "macros": [],
+  "macros": [
+    "vcn_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",

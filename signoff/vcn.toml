@@ -1,4 +1,4 @@
-include = "signoff/vcn.limits.toml"
+include = ["signoff/vcn.limits.toml", "signoff/vcn_power.toml"]
 design = "designs/vcn.json"
 
 [[mode]]
@@ -14,3 +14,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+
+# Views written from the placed tile until the tile is routed: every top figure
+# that rests on them is an estimate.
+[[macro]]
+name = "vcn_tile"
+lef = "build/flow/vcn_tile/views/vcn_tile.lef"
+lib = { slow = "build/flow/vcn_tile/views/vcn_tile_slow.lib", typical = "build/flow/vcn_tile/views/vcn_tile_typical.lib", fast = "build/flow/vcn_tile/views/vcn_tile_fast.lib" }
