@@ -352,7 +352,9 @@ it is in reset:
 - the issue readies, ``lane_res_ready`` and every ``lane_op_valid`` stay low
   until the core reset has also released in every tile, four ``clk`` cycles
   after ``rst_n`` rises;
-- the AXI readies stay low while either reset is in effect.
+- the AXI readies stay low while either reset is in effect, and rise no
+  earlier than the third ``axi_clk`` rising edge after the later of
+  ``rst_n`` and ``axi_rst_n`` has risen.
 
 Groups in flight at a core reset are dropped without a return beat. An
 operand or return beat that is not taken when a core reset begins is lost.
