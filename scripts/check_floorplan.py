@@ -260,16 +260,17 @@ def check(data, plan, top_layer, report):
         return "inside"
 
     rules = [
-        (r"(iss0_data|iss1_data|ret_data)\[(\d+)\]", "north", {"M3", "M5"}, True),
-        (r"(lane_op_data_a|lane_op_data_b|lane_res_data)\[(\d+)\]", "south", {"M3", "M5"}, True),
+        (r"(iss0_data|iss1_data|ret_data)\[(\d+)\]", "north", {"M3"}, True),
+        (r"(lane_op_data_a|lane_op_data_b|lane_res_data)\[(\d+)\]", "south", {"M3"}, True),
         (r"(bcast_in)\[(\d+)\]", "west", {"M4"}, False),
         (r"(bcast_out)\[(\d+)\]", "east", {"M4"}, False),
-        (r"(clk|scan_en)", "north", {"M3", "M5"}, False),
-        (r"(scan_in|scan_out)\[(\d+)\]", "north", {"M3", "M5"}, False),
+        (r"(clk|scan_en)", "north", {"M3"}, False),
+        (r"(scan_in|scan_out)\[(\d+)\]", "north", {"M3"}, False),
     ]
     wrong = []
     off_column = []
     heights = {"bcast_in": {}, "bcast_out": {}}
+    tracks = {"north": {}, "south": {}}
     supply_layers = {}
     for pin in data["pins"]:
         name = pin["name"]
@@ -289,6 +290,10 @@ def check(data, plan, top_layer, report):
             wrong.append(f"{name} on {side_of(shape)} {shape[0]}, planned {side} {'/'.join(sorted(layers))}")
             continue
         match = re.fullmatch(pattern, name)
+        if side in tracks:
+            offset, pitch, _ = plan.TRACKS[shape[0]]
+            track = ((shape[1] + shape[3]) / 2 - die[0] - offset) / pitch
+            tracks[side][name] = round(track) if abs(track - round(track)) < 0.01 else None
         if by_column:
             element = int(match.group(2)) // plan.BYTE
             column = plan.column_of(element)
@@ -300,6 +305,20 @@ def check(data, plan, top_layer, report):
             heights[match.group(1)][int(match.group(2))] = round((shape[2] + shape[4]) / 2, 3)
     report.item("pins/sides", not wrong, f"{len(data['pins'])} pins; " + ("; ".join(wrong[:8]) or "all on their planned edge and layer"))
     report.item("pins/columns", not off_column, "; ".join(off_column[:8]) or "every data pin lies over or under its element column")
+    crowded = []
+    for side, by_name in tracks.items():
+        crowded += [f"{name} is off the M3 grid" for name, track in by_name.items() if track is None]
+        owners = {}
+        for name, track in by_name.items():
+            if track is not None:
+                owners.setdefault(track, []).append(name)
+        for track, names in sorted(owners.items()):
+            neighbours = names[1:] + owners.get(track + 1, [])
+            if neighbours:
+                crowded.append(f"{names[0]} has no free track beside it ({', '.join(neighbours[:2])})")
+    report.item("pins/tracks", not crowded and any(tracks.values()),
+                "; ".join(crowded[:8]) or f"{sum(len(t) for t in tracks.values())} north and south pins on the M3 grid, "
+                "each with a free track beside it")
     mismatched = [b for b in heights["bcast_in"] if heights["bcast_out"].get(b) != heights["bcast_in"][b]]
     mismatched += [b for b in heights["bcast_out"] if b not in heights["bcast_in"]]
     report.item("pins/broadcast", not mismatched and heights["bcast_in"],

@@ -12,7 +12,6 @@ PIN_LENGTH = 0.2
 TRACKS = {                                      # layer: (offset, pitch, width)
     "M3": (0.009, 0.036, 0.018),
     "M4": (0.012, 0.048, 0.024),
-    "M5": (0.012, 0.048, 0.024),
 }
 
 # SIZE
@@ -26,7 +25,9 @@ GROWTH = 1.16
 ROUTED_UTILIZATION = 0.52
 
 # The width is set by the 24 signal pins of each element column on the north
-# and south edges, with room for two layers of them.
+# and south edges. Each pin takes an M3 track with a free track beside it, 48
+# of the 66 tracks of a column, and the rest between columns take the clock
+# and scan pins.
 CORE_SITES = 1408
 CORE_WIDTH = CORE_SITES * SITE_WIDTH
 CORE_ROWS = math.ceil(SCAN_AREA * GROWTH / ROUTED_UTILIZATION / CORE_WIDTH / ROW_HEIGHT)
@@ -49,6 +50,8 @@ def column_of(element):
 
 
 COLUMN_WIDTH = CORE_WIDTH / ELEMENTS
+SLOTS = 24                                      # data pins of a column on each edge
+SLOT_PITCH = 2 * TRACKS["M3"][1]
 CHAINS = 8                                      # per tile, one scan_in and scan_out each
 
 # BROADCAST FIELDS, from the north edge down
@@ -129,6 +132,9 @@ def pin_plan(names):
             size = (PIN_LENGTH, width)
         placed.append((name, layer, x, y, size))
 
+    # Every north and south pin is on M3. The west tiles are mirrored at the
+    # top, and no tile position there puts both the M3 and the M5 grid of a
+    # mirrored tile on the top's tracks.
     # Signal pins first, then the test and clock pins between them
     ordered = sorted(names, key=lambda name: not re.match(r"(iss|ret|lane)", name))
     for name in ordered:
@@ -138,18 +144,18 @@ def pin_plan(names):
             element, bit = divmod(index, BYTE)
             order = NORTH_BUSES.get(bus, SOUTH_BUSES.get(bus))
             slot = bit * 3 + order
-            layer = "M3" if slot % 2 == 0 else "M5"
-            x = MARGIN + (column_of(element) + (slot + 0.5) / 24) * COLUMN_WIDTH
+            centre = MARGIN + (column_of(element) + 0.5) * COLUMN_WIDTH
+            x = centre + (slot - (SLOTS - 1) / 2) * SLOT_PITCH
             if bus in NORTH_BUSES:
-                place(name, north, layer, x, DIE_HEIGHT)
+                place(name, north, "M3", x, DIE_HEIGHT)
             else:
-                place(name, south, layer, x, 0.0)
+                place(name, south, "M3", x, 0.0)
         elif bus == "bcast_in":
             place(name, west, "M4", 0.0, heights[index])
         elif bus == "bcast_out":
             place(name, east, "M4", DIE_WIDTH, heights[index])
         elif name == "clk":
-            place(name, north, "M5", DIE_WIDTH / 2, DIE_HEIGHT)
+            place(name, north, "M3", DIE_WIDTH / 2, DIE_HEIGHT)
         elif name == "scan_en":
             place(name, north, "M3", DIE_WIDTH / 2 + 1.0, DIE_HEIGHT)
         elif bus in ("scan_in", "scan_out"):
