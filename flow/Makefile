@@ -20,7 +20,7 @@ TILE_MAKE = $(MAKE) -C $(FLOW_HOME) \
   REPORTS_DIR=$(TILE_BUILD)/reports \
   OBJECTS_DIR=$(TILE_BUILD)/objects
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-report tile-ci-checks tile-ci tile-bad-input tile-clean
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-report tile-views tile-ci-checks tile-ci tile-bad-input tile-clean
 
 # TILE STAGES
 tile-synth:
@@ -38,6 +38,23 @@ tile-place: tile-floorplan
 tile-report:
 	$(TILE_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" run \
 	  RUN_SCRIPT=$(REPO_DIR)/flow/tile/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# TILE VIEWS
+# Each corner gets a session of its own. The SDC loses its driving cell, which
+# write_timing_model would count into every arc of the view.
+VIEW_DIR := $(TILE_BUILD)/views
+VIEW_CORNERS := slow fast typical
+
+tile-views:
+	mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/vcn_tile.lef $(VIEW_CORNERS:%=$(VIEW_DIR)/vcn_tile_%.lib)
+	sed '/^set_driving_cell/d' $(REPO_DIR)/constraints/vcn_tile.sdc > $(VIEW_DIR)/vcn_tile_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(TILE_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/vcn_tile_views.sdc || exit 1; \
+	done
+	test -s $(VIEW_DIR)/vcn_tile.lef
+	for corner in $(VIEW_CORNERS); do test -s $(VIEW_DIR)/vcn_tile_$$corner.lib || exit 1; done
 
 # CI
 # The checks write their verdict to a file, because the flow's run target
@@ -68,16 +85,18 @@ tile-bad-input:
 	grep -q 'illegal placement' $(TILE_BUILD)/reports/ci_checks_global.txt
 	grep -q 'supply pins unconnected' $(TILE_BUILD)/reports/ci_checks_global.txt
 	! $(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --dump $(REPO_DIR)/tests/cases/check_floorplan_bad.json > $(TILE_BUILD)/reports/check_floorplan_bad.txt
-	grep -q '^FAILED.*pins/sides.*chains' $(TILE_BUILD)/reports/check_floorplan_bad.txt
+	grep -q '^FAILED.*pins/sides.*pins/tracks.*chains' $(TILE_BUILD)/reports/check_floorplan_bad.txt
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
 
 # TOP LEVEL
-.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report all
+.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report top-clean all
 flow-ci: tile-ci
+	$(MAKE) tile-views
+	$(MAKE) -C top top-synth
 
-top-synth top-geometry top-floorplan top-place top-report:
+top-synth top-geometry top-floorplan top-place top-report top-clean:
 	$(MAKE) -C top $@
 
 all:

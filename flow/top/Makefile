@@ -11,7 +11,7 @@ override NUM_CORES := 4
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) *_ASAP7_75t_SL
 
-TILE_VIEWS ?= $(REPO_DIR)/build/flow/vcn_tile/results
+TILE_VIEWS ?= $(REPO_DIR)/build/flow/vcn_tile/views
 
 TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPO_DIR)/flow/top/config.mk \
@@ -23,7 +23,7 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
   REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects
 
-.PHONY: top-synth top-geometry top-floorplan top-place top-report
+.PHONY: top-synth top-geometry top-floorplan top-place top-report top-clean
 
 top-synth:
 	$(TOP_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -44,3 +44,6 @@ top-report:
 	$(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=top_report
 	QT_QPA_PLATFORM=offscreen klayout -z -r $(REPO_DIR)/flow/top/layout_image.py \
 	  -rd shapes=$(TOP_BUILD)/reports/top_place_shapes.txt -rd out=$(TOP_BUILD)/reports/top_place.png
+
+top-clean:
+	rm -rf $(addprefix $(TOP_BUILD)/,results logs reports objects floorplan)

@@ -8,7 +8,7 @@ export PLATFORM = asap7
 
 # TILE VIEWS
 # The tile's own abstract by default. TILE_VIEWS can point at a temporary one.
-TILE_VIEWS ?= $(REPO_DIR)/build/flow/vcn_tile/results
+TILE_VIEWS ?= $(REPO_DIR)/build/flow/vcn_tile/views
 export TILE_LEF = $(TILE_VIEWS)/vcn_tile.lef
 export TILE_SLOW_LIB = $(TILE_VIEWS)/vcn_tile_slow.lib
 export TILE_FAST_LIB = $(TILE_VIEWS)/vcn_tile_fast.lib

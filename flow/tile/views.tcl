@@ -1,0 +1,19 @@
+# ONE CORNER
+# Each view is written in a session that holds only its own corner, because
+# with several corners loaded every view gets the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+
+# PLACED TILE
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -library_name vcn_tile_$corner $::env(VIEW_DIR)/vcn_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/vcn_tile.lef
+}
