@@ -12,7 +12,7 @@ set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  if {[regexp {^DFFASRHQN} $master] && [regexp {u_(core|axi)_sync[./]stages} $name]} {
+  if {[regexp {^DFFASRHQN} $master] && [regexp {u_(core|axi|core_axi)_sync[./]stages} $name]} {
     lappend kept $name
     continue
   }
