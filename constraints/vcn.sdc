@@ -15,7 +15,13 @@ set_timing_derate -late 1.05 -net_delay
 # TEST CONTROLS
 # The implementation flow sets FLOW_FREE_SCAN and leaves both controls free,
 # so that the shift paths between scan flops get hold repair along with the rest.
-if {![info exists ::env(FLOW_FREE_SCAN)]} {
+if {[info exists ::env(FLOW_FREE_SCAN)]} {
+  # Flow only: both are static in functional operation and the tester holds
+  # them over whole shift and capture sequences, so their setup is not timed.
+  # Repair would otherwise buffer the scan enable of every spine flop and tile
+  # for a one-period path. Their hold stays timed.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+} else {
   # Functional mode: scan_en low, clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: the reset synchronizers are in use

@@ -12,7 +12,13 @@ set_timing_derate -late 1.05 -net_delay
 # TEST CONTROL
 # The implementation flow sets FLOW_FREE_SCAN and leaves scan_en free, so that
 # the shift paths between scan flops get hold repair along with the rest.
-if {![info exists ::env(FLOW_FREE_SCAN)]} {
+if {[info exists ::env(FLOW_FREE_SCAN)]} {
+  # Flow only: scan_en is static in functional operation and the tester holds
+  # it over whole shift and capture sequences, so its setup to every scan flop
+  # and clock gate is not timed. Repair would otherwise buffer the whole net
+  # for a one-period path. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
+} else {
   # Functional mode: scan_en low, clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
 }
