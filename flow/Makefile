@@ -38,6 +38,9 @@ tile-place: tile-floorplan
 tile-report:
 	$(TILE_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" run \
 	  RUN_SCRIPT=$(REPO_DIR)/flow/tile/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	QT_QPA_PLATFORM=offscreen klayout -z -r $(REPO_DIR)/flow/layout_image.py \
+	  -rd shapes=$(TILE_BUILD)/reports/tile_place_shapes.txt -rd out=$(TILE_BUILD)/reports/tile_place.png \
+	  -rd width=620 -rd height=780 -rd note="the placed tile, build/flow/vcn_tile/results/3_place.odb"
 
 # TILE VIEWS
 # Each corner gets a session of its own. The SDC loses its driving cell, which
@@ -91,13 +94,26 @@ tile-clean:
 	rm -rf $(TILE_BUILD)
 
 # TOP LEVEL
-.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report top-clean all
+.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report top-clean pictures all
 flow-ci: tile-ci
+	$(MAKE) tile-bad-input
 	$(MAKE) tile-views
 	$(MAKE) -C top top-synth
 
 top-synth top-geometry top-floorplan top-place top-report top-clean:
 	$(MAKE) -C top $@
+
+# PICTURES
+# The placed pictures kept in runs/ come from the two report targets.
+PICTURES := $(TILE_BUILD)/reports/tile_place.png:vcn_tile_place.png \
+  $(REPO_DIR)/build/flow/vcn/reports/top_place.png:vcn_top_place.png
+
+pictures:
+	for pair in $(PICTURES); do \
+	  picture=$${pair%%:*}; \
+	  test $$(stat -c %s $$picture) -lt 200000 || { echo "$$picture is not below 200 kB" >&2; exit 1; }; \
+	  cp $$picture $(REPO_DIR)/runs/$${pair##*:}; \
+	done
 
 all:
 	@echo "The flow stops at placement for now: no clock tree, routing or GDS yet" >&2

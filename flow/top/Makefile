@@ -42,8 +42,9 @@ top-place: top-floorplan
 
 top-report:
 	$(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=top_report
-	QT_QPA_PLATFORM=offscreen klayout -z -r $(REPO_DIR)/flow/top/layout_image.py \
-	  -rd shapes=$(TOP_BUILD)/reports/top_place_shapes.txt -rd out=$(TOP_BUILD)/reports/top_place.png
+	QT_QPA_PLATFORM=offscreen klayout -z -r $(REPO_DIR)/flow/layout_image.py \
+	  -rd shapes=$(TOP_BUILD)/reports/top_place_shapes.txt -rd out=$(TOP_BUILD)/reports/top_place.png \
+	  -rd width=2400 -rd height=400 -rd note="the placed top, build/flow/vcn/results/3_place.odb"
 
 top-clean:
 	rm -rf $(addprefix $(TOP_BUILD)/,results logs reports objects floorplan)

@@ -13,20 +13,21 @@ proc say {text} {
   puts $report $text
 }
 
-proc ns {seconds} {
+proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
 # TIMING AT EACH CORNER
-# The flow leaves scan_en and test_mode free, so the scan enable tree is timed
-# at the functional period too. The functional figures hold both at 0, as the
+# The flow leaves scan_en and test_mode free, so the shift paths are timed at
+# the functional period too. The functional figures hold both at 0, as the
 # sign-off mode does.
 proc corners {title} {
   foreach scene {slow fast} {
     set handle [sta::find_scene $scene]
-    say "$title, $scene: setup WNS [ns [sta::worst_slack_scene $handle max]] ps,\
-      TNS [ns [sta::total_negative_slack_scene_cmd $handle max]] ps,\
-      hold WNS [ns [sta::worst_slack_scene $handle min]] ps"
+    say "$title, $scene: setup WNS [ps [sta::worst_slack_scene $handle max]] ps,\
+      TNS [ps [sta::total_negative_slack_scene_cmd $handle max]] ps,\
+      hold WNS [ps [sta::worst_slack_scene $handle min]] ps,\
+      TNS [ps [sta::total_negative_slack_scene_cmd $handle min]] ps"
   }
 }
 corners "flow constraints"
@@ -46,23 +47,30 @@ proc far_pins {first last} {
   }
   return $pins
 }
-set groups [list \
-  "broadcast to the far tiles" [far_pins 0 387] \
-  "hold bit, far tiles" [far_pins 384 384] \
-  "lane takes, far tiles" [far_pins 352 383] \
-  "lane take inputs" {}]
-foreach {title pins} $groups {
-  if {[llength $pins]} {
-    set path [lindex [find_timing_paths -to $pins -path_delay max -scenes slow] 0]
-  } else {
-    set path [lindex [find_timing_paths -from [get_ports lane_op_take*] -path_delay max -scenes slow] 0]
+foreach {title from to} [list \
+  "broadcast to the far tiles" {} [far_pins 0 387] \
+  "hold bit, far tiles" {} [far_pins 384 384] \
+  "lane takes, far tiles" {} [far_pins 352 383] \
+  "lane take inputs" [get_ports lane_op_take*] {} \
+  "AXI readies" {} [get_ports {s_axi_awready s_axi_wready s_axi_arready}] \
+  "register to register" [all_registers -clock_pins] [all_registers -data_pins]] {
+  set options {}
+  if {[llength $from]} { lappend options -from $from }
+  if {[llength $to]} { lappend options -to $to }
+  set path [lindex [find_timing_paths {*}$options -path_delay max -scenes slow -sort_by_slack] 0]
+  if {$path eq ""} {
+    utl::error FLW 970 "No timed path for $title"
   }
   say "$title: slack [format %.1f [get_property $path slack]] ps,\
     [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
+set path [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0]
+say "worst hold at FF: slack [format %.1f [get_property $path slack]] ps,\
+  [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $::env(REPORTS_DIR)/top_place_worst.txt
 report_checks -path_delay max -scenes slow -to [far_pins 384 384] -format full_clock_expanded \
   -fields {capacitance slew fanout} >> $::env(REPORTS_DIR)/top_place_worst.txt
+report_checks -path_delay min -scenes fast -fields {capacitance slew fanout} >> $::env(REPORTS_DIR)/top_place_worst.txt
 
 # CELLS AND SPINE UTILIZATION
 set cells 0
