@@ -7,6 +7,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 
 # PLACED TILE
+# FLOW_FREE_SCAN stays set as in the flow, so the views keep the shift paths'
+# arcs and give scan_en a hold arc only, which is what the top's flow times.
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
