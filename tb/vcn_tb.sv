@@ -77,7 +77,6 @@ module vcn_tb;
   localparam int RING = 128;                     // group records, more than the tag FIFO holds
   localparam int ENTRY_RING = 16;                // entry records per position, more than any bank
   localparam int HISTORY = 1024;
-  localparam int SETTLE_CYCLES = 16;
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int MAX_ERRORS = 25;
 
@@ -202,9 +201,10 @@ module vcn_tb;
   bit     expect_allowed;
   bit     expect_candidate [2];
   int     expect_pick;                        // -1 none, 0 or 1, 2 either
-  int     priority_port;                      // -1 unknown
-  longint settle_until;
+  int     last_port;                          // port of the latest transfer since the core reset, -1 none
+  longint settle_until;                       // last cycle in which a reset still holds the issue readies low
   int     quiet_left;                         // cycles after rst_n rises with every ready still low
+  int     axi_quiet_left;                     // axi_clk edges after both resets rise with the AXI readies still low
   bit     valid_prev [2];
 
   // POLICY AND RESETS
@@ -228,6 +228,8 @@ module vcn_tb;
   longint accepted_total;
   longint accepts_by_phase [2];
   longint holds_by_phase [2];
+  int     core_releases_by_phase [2];
+  int     axi_releases_by_phase [2];
   bit     fifo_full_seen;
   longint measure_from_group;
   longint measure_to_group;
@@ -491,7 +493,7 @@ module vcn_tb;
     count_staging = 0;
     count_fifo_low = 0;
     count_fifo_high = 0;
-    priority_port = -1;
+    last_port = -1;
     expect_known = 1'b0;
     forward_kept = '0;
     return_kept = '0;
@@ -524,9 +526,13 @@ module vcn_tb;
     axi_first = axi_low && !axi_low_prev;
 
     // RESET EDGES
+    // A reset holds the issue readies low until the decision cycle after it
+    // ends. The core reset ends in the tiles on the fourth edge after rst_n
+    // rises, the AXI reset on the second axi_clk edge after axi_rst_n rises.
     if (!core_low && core_low_prev) begin
-      settle_until = max_of(settle_until, cyc + SETTLE_CYCLES);
+      settle_until = max_of(settle_until, cyc + 3);
       quiet_left = 4;
+      core_releases_by_phase[axi_clk]++;
     end
     if (quiet_left > 0) begin
       if (s_ready[0] || s_ready[1] || s_res_ready || s_op_valid != '0)
@@ -534,7 +540,8 @@ module vcn_tb;
       quiet_left--;
     end
     if (!axi_low && axi_low_prev) begin
-      settle_until = max_of(settle_until, cyc + SETTLE_CYCLES);
+      settle_until = max_of(settle_until, axi_clk ? cyc + 3 : cyc + 4);
+      axi_releases_by_phase[axi_clk]++;
       policy_unsure_until = cyc + 8;
     end
     if (axi_first) begin
@@ -603,16 +610,13 @@ module vcn_tb;
       agrees = ready0 == exact0 && ready1 == exact1;
 
     if (cyc <= settle_until) begin
-      if ((ready0 && !(expect_allowed && expect_candidate[0])) || (ready1 && !(expect_allowed && expect_candidate[1])))
-        fail($sformatf("issue ready %0d%0d after a reset where the rules forbid it (hold %0d, tag FIFO %0d, valids before %0d%0d)",
-                       ready1, ready0, hold_q, ret_queue.size(), expect_candidate[1], expect_candidate[0]));
-      if (agrees && (ready0 || ready1))
-        settle_until = cyc - 1;
+      if (ready0 || ready1)
+        fail($sformatf("issue ready %0d%0d %0d cycles before the resets have ended for the readies", ready1, ready0, settle_until + 1 - cyc));
     end else if (!agrees) begin
-      fail($sformatf("issue readies %0d%0d, expected %s (hold %0d, tag FIFO %0d, valids in the decision cycle %0d%0d, policy %0d, priority %0d)",
+      fail($sformatf("issue readies %0d%0d, expected %s (hold %0d, tag FIFO %0d, valids in the decision cycle %0d%0d, policy %0d, last transfer on port %0d)",
                      ready1, ready0,
                      expect_pick == 2 ? (expect_allowed ? "exactly one" : "00") : $sformatf("%0d%0d", exact1, exact0),
-                     hold_q, ret_queue.size(), expect_candidate[1], expect_candidate[0], policy, priority_port));
+                     hold_q, ret_queue.size(), expect_candidate[1], expect_candidate[0], policy, last_port));
     end
   endtask
 
@@ -661,10 +665,8 @@ module vcn_tb;
     end
 
     // ARBITRATION STATE
-    if (policy[1] || (cyc <= policy_unsure_until && policy_old[1] != policy[1]))
-      priority_port = -1;
-    else if (accepted_port >= 0)
-      priority_port = 1 - accepted_port;
+    if (accepted_port >= 0)
+      last_port = accepted_port;
 
     advance_pipeline(took);
     predict_readies();
@@ -946,10 +948,8 @@ module vcn_tb;
       expect_pick = 2;
     else if (policy[1])
       expect_pick = 0;
-    else if (priority_port < 0)
-      expect_pick = 2;
     else
-      expect_pick = priority_port;
+      expect_pick = last_port == 0 ? 1 : 0;
     expect_known = 1'b1;
   endtask
 
@@ -1002,6 +1002,16 @@ module vcn_tb;
 
     if ((axi_low || (core_low && !core_first)) && (s_awready !== 1'b0 || s_wready !== 1'b0 || s_arready !== 1'b0))
       fail($sformatf("AXI readies aw %b w %b ar %b during a reset", s_awready, s_wready, s_arready));
+
+    // AXI READIES AFTER A RESET
+    if (axi_low || core_low) begin
+      axi_quiet_left = 3;
+    end else if (axi_quiet_left > 0) begin
+      if (s_awready !== 1'b0 || s_wready !== 1'b0 || s_arready !== 1'b0)
+        fail($sformatf("AXI readies aw %b w %b ar %b before the third axi_clk edge after both resets rose (edge %0d)",
+                       s_awready, s_wready, s_arready, 4 - axi_quiet_left));
+      axi_quiet_left--;
+    end
     if (axi_low) begin
       if (!axi_first && (s_bvalid !== 1'b0 || s_rvalid !== 1'b0))
         fail("bvalid or rvalid high during the AXI reset");
@@ -1493,6 +1503,7 @@ module vcn_tb;
     depth = 0;
     settle_until = 0;
     quiet_left = 0;
+    axi_quiet_left = 0;
     policy = 2'b01;
     policy_old = 2'b01;
     policy_before_write = 2'b01;
@@ -1509,6 +1520,10 @@ module vcn_tb;
     accepts_by_phase[1] = 0;
     holds_by_phase[0] = 0;
     holds_by_phase[1] = 0;
+    core_releases_by_phase[0] = 0;
+    core_releases_by_phase[1] = 0;
+    axi_releases_by_phase[0] = 0;
+    axi_releases_by_phase[1] = 0;
     fifo_full_seen = 1'b0;
     measure_from_group = FOREVER;
     measure_to_group = FOREVER;
@@ -1716,10 +1731,10 @@ module vcn_tb;
       @(step_done);
     issue_ports = 2'b00;
     cycles(3);
-    if (priority_port < 0)
-      fail("round-robin priority unknown after the first group");
-    virus_index[priority_port == 1 ? 1 : 0] = 0;
-    virus_index[priority_port == 1 ? 0 : 1] = 1;
+    if (last_port != 0)
+      fail("the opening group of the power virus did not pass on port 0");
+    virus_index[1] = 0;
+    virus_index[0] = 1;
     mask_mode = MASK_VIRUS;
     issue_ports = 2'b11;
     take_mode = TAKE_ALWAYS;
@@ -1805,7 +1820,8 @@ module vcn_tb;
       for (int which = 0; which < 3; which++) begin
         for (int phase = 0; phase < 2; phase++) begin
           cycles(5 + $urandom % 20);
-          reset_during(kind, which, phase, 8 + scenario % 2);
+          // Lengths of 8 and 9 cycles release the resets in both phases of axi_clk.
+          reset_during(kind, which, phase, 8 + (kind + which) % 2);
           cycles(20 + $urandom % 10);
           scenario++;
           if (scenario % 5 == 0)
@@ -1835,6 +1851,10 @@ module vcn_tb;
       fail($sformatf("POLICY read %h after an AXI reset alone, expected 00000001", value));
     cycles(150);
     read_registers();
+    if (4 * core_releases_by_phase[0] < core_releases_by_phase[1] || 4 * core_releases_by_phase[1] < core_releases_by_phase[0] ||
+        4 * axi_releases_by_phase[0] < axi_releases_by_phase[1] || 4 * axi_releases_by_phase[1] < axi_releases_by_phase[0])
+      fail($sformatf("resets released mostly in one phase of axi_clk (rst_n %0d/%0d, axi_rst_n %0d/%0d)",
+                     core_releases_by_phase[0], core_releases_by_phase[1], axi_releases_by_phase[0], axi_releases_by_phase[1]));
   endtask
 
   // AXI4-LITE
