@@ -21,3 +21,20 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties sca
 name = "vcn_tile"
 lef = "build/flow/vcn_tile/views/vcn_tile.lef"
 lib = { slow = "build/flow/vcn_tile/views/vcn_tile_slow.lib", typical = "build/flow/vcn_tile/views/vcn_tile_typical.lib", fast = "build/flow/vcn_tile/views/vcn_tile_fast.lib" }
+
+[files]
+synth = "build/flow/vcn/results/1_2_yosys.v"
+odb = "build/flow/vcn/results/6_final.odb"
+gds = "build/flow/vcn/results/6_final.gds"
+
+# Functional-mode budget of the test ports: half a period each way, so that no
+# endpoint is unconstrained while scan_en and test_mode are held by case analysis.
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.468]

@@ -66,3 +66,8 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+[files]
+synth = "build/flow/vcn_tile/results/1_2_yosys.v"
+odb = "build/flow/vcn_tile/results/6_final.odb"
+gds = "build/flow/vcn_tile/results/6_final.gds"
