@@ -30,3 +30,61 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - -
      - 2,994 / 3,285 / 3,365
      - r01_depth.rst
+   * - r02
+     - 6f5f5c5
+     - vcn
+     - detailed placement on a temporary tile abstract
+     - -80.9
+     - -241.8
+     - -11.1
+     - -
+     - -
+     - 2,573 (spine)
+     - r02_top_first.rst
+   * - r03
+     - d2de40d
+     - vcn_tile
+     - detailed placement
+     - +6.8
+     - 0
+     - +7.5 (FF +0.2)
+     - -
+     - -
+     - 3,484
+     - r03_tile_place.rst
+   * - r04
+     - d2de40d
+     - vcn
+     - detailed placement on the placed tile's views
+     - +65.5
+     - 0
+     - -10.0 (FF -9.0)
+     - -
+     - -
+     - 2,576 (spine)
+     - r04_top_place.rst
+
+Figures of r02 to r04 are at placement with ideal clocks and placement-estimated
+parasitics, and the top's rest on views written from the placed tile, so they
+are estimates. Overflow and DRC are figures of routing, which no run has
+reached.
+
+Function runs under the sign-off command, at commit 0883505 (RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - f01
+     - ``vcn``: design, bench, coverage, mutants
+     - pass; 100% lines, 99.3% branches; three survivors within the bars
+   * - f02
+     - ``vcn_tile``: whole run
+     - design, bench, coverage, mutants, size pass; every layout check
+       open for want of a routed database
+   * - f03
+     - ``vcn``: whole run
+     - design, bench, coverage, mutants, size, goals pass; every layout
+       check open for want of a routed database
