@@ -10,13 +10,13 @@ TB := tb/vcn_tb_pkg.sv tb/vcn_tb.sv
 CELL_MODELS := $(wildcard tb/models/*.v)
 TEST ?= smoke
 
-.PHONY: all ci model sim bench mutants coverage early check-floorplan \
-        tile-synth tile-place top-place flow-ci signoff views clean
+.PHONY: all ci model sim bench early tile-synth tile-place top-place flow-ci \
+        signoff clean
 
 all: signoff
 
 # CI
-ci: model bench flow-ci early check-floorplan
+ci: model bench flow-ci early
 
 # REFERENCE MODEL
 model:
@@ -37,19 +37,18 @@ bench:
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci/vcn
 
 # FLOW
+# The tile flow and its checks (floorplan, scan and placement targets), the
+# tile's views and the top's synthesis.
 tile-synth tile-place top-place flow-ci:
-	$(MAKE) -C flow $@ NUM_CORES=$(JOBS)
+	$(MAKE) -C flow $@
 
 early: flow-ci
 	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) --early build/flow/vcn_tile/results/3_place.odb --out build/signoff/early/vcn_tile
-	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --early build/flow/vcn/results/1_synth.v --out build/signoff/early/vcn
-
-check-floorplan: flow-ci
-	$(PYTHON) scripts/check_floorplan.py --level vcn_tile
+	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --early build/flow/vcn/results/1_2_yosys.v --out build/signoff/early/vcn
 
 # FULL SIGN-OFF, outside CI
 signoff:
-	$(MAKE) -C flow all NUM_CORES=$(JOBS)
+	$(MAKE) -C flow all
 	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS)
 
