@@ -532,6 +532,157 @@ tile comes nearest the planned 23,000 cells.
      - 3,365
 
 Depth 4 comes nearest, 3% below the estimate, so ``STAGE_DEPTH`` stays at 4 and
-the planned size and the 0.9 figure stand as planned. Depth 5 is larger than
+the planned size and the 0.9 figure stand as planned.
+
+The shared control synthesizes to 19,392 cells (2,884 flops), against the
+13,000 first planned. About half its flops are the tag FIFO (32 entries of 46
+bits), and the return path needs a second settings generator with two count
+slots to run ahead of the lane results. We therefore correct the planned size
+of the shared control to 19,400 cells. Nothing was added or removed to reach
+either number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - placed
+   * - tile
+     - 23,000
+     - 22,320
+     - 23,910 (4,640 scan flops, 139 clock gates)
+   * - shared control
+     - 19,400 (first estimate 13,000)
+     - 19,392
+     - 18,373 (2,884 scan flops, 6 synchronizer stages) Depth 5 is larger than
 the step in flops alone suggests, because its pointers wrap at a count that is
 not a power of two.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's core is 76.032 x 98.01 um (1,408 sites by 363 rows) and its die
+78.192 x 100.17 um. The scan netlist has 3,332 um2 of cells (the synthesized
+2,994 um2 plus the larger scan flops). We allow 16% growth to routing, the
+middle of the 8 to 24% seen on this kit, so the routed tile lands at
+3,332 x 1.16 / 0.52 = 7,433 um2, which gives 363 rows at 76 um. The placed
+tile is at 47.3%, which leaves about 10% for the clock tree, hold buffers and
+repair. The width follows the plan. The pins alone would fit in about 37 um.
+
+The 32 element columns run east to west. The column of element ``e`` is formed
+from its bits as ``e4 e2 e1 e0 e3``, which puts the distance-8 pairs side by
+side. Each registered group of three Benes stages then spans at most 18 columns
+(stages 4 to 6 are 1 + 16 + 1), against 32 in element order, for the same
+total wire. An order with the distance-16 pairs adjacent would make stages 4 to
+6 span 33 columns.
+
+- Issue bytes in and return bytes out are on the north edge and lane bytes on
+  the south edge, all on M3, above or below their element column, two tracks
+  apart with a free track between. A pin grid on both M3 and M5 cannot stay on
+  the top's tracks once the tile is mirrored.
+- ``bcast_in`` is on the west edge and ``bcast_out`` on the east edge, bit for
+  bit at the same height, each bit buffered at both ends.
+- The input, delay and return output registers form a fenced band of 37 rows
+  under the north pins, and the staging banks and the lane result register a
+  band of 43 rows above the south pins. The Benes stages fill the rows between,
+  with M6 straps at half pitch over them.
+- Eight scan chains of exactly 580 flops are stitched by placement after global
+  placement, with their pins on the north edge.
+- Power pins are on M6.
+
+Top
+~~~
+
+The die is 717.984 x 110.43 um: two end margins of 3.996 um, eight tiles of
+78.192 um, eight channels of 3.996 um and a spine of 52.488 um. The height is a
+2.16 um strip on the south edge, the tile, and an 8 um clock strip on the north
+edge, rounded up to whole rows. The spine is sized from its synthesis (2,336
+um2 and 2,884 flops) with the scan swap, 16% growth and a 52% target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x of lower left (um)
+     - orientation
+   * - ``u_tile3``
+     - 4.014
+     - MY
+   * - ``u_tile2``
+     - 86.202
+     - MY
+   * - ``u_tile1``
+     - 168.390
+     - MY
+   * - ``u_tile0``
+     - 250.578
+     - MY
+   * - spine fence
+     - 332.748 to 385.236
+     -
+   * - ``u_tile4``
+     - 389.232
+     - R0
+   * - ``u_tile5``
+     - 471.420
+     - R0
+   * - ``u_tile6``
+     - 553.608
+     - R0
+   * - ``u_tile7``
+     - 635.796
+     - R0
+
+Every tile sits at y = 2.16 um, and the mirrored tiles are moved 0.018 um onto
+the track grid. Each data pin of the top lies straight over or under the tile
+pin that carries its bit, on the same layer, and each broadcast link faces its
+neighbour at equal height across a 3.996 um channel. The 28 bumps lie on the
+50 um grid, and sign-off gets 140 source points on the M9 straps under them.
+
+Budgets
+-------
+
+The top's port budgets are the requirement's. The tile's budgets follow from
+the top's pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile port
+     - budget outside the tile
+     - derivation
+   * - ``iss0_data``, ``iss1_data`` in
+     - 370 ps
+     - the top's 340 ps, plus 30 ps of port buffer and about 10 um of wire
+   * - ``ret_data`` out
+     - 410 ps
+     - the top's 380 ps plus 30 ps
+   * - ``lane_op_data_a``, ``lane_op_data_b`` out
+     - 500 ps
+     - the top's 470 ps plus 30 ps; leaves 407.5 ps inside for bank flop, read
+       multiplexer and pin
+   * - ``lane_res_data`` in
+     - 500 ps
+     - the top's 470 ps plus 30 ps
+   * - ``bcast_in`` in
+     - 460 ps
+     - the far tile: 100 ps from the spine register to the spine's edge, then
+       three feedthroughs of 120 ps
+   * - ``bcast_in`` to ``bcast_out``
+     - 610 ps bound
+     - 460 ps plus 120 ps plus 30 ps of uncertainty
+   * - hold bit to the far tile's clock gates
+     - 447.5 ps inside
+     - 937.5 ps less 30 ps and the 460 ps arrival
+   * - scan ports in functional mode
+     - 468 ps each way
+     - half a period, so that no endpoint is unconstrained
+
+Each reset is bounded from its port to every ready output it gates, one period
+of the ready's clock, with the hold check false. The path runs through the
+synchronizer's asynchronous clear, so a ready falls as soon as its reset is
+asserted.
