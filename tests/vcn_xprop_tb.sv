@@ -201,6 +201,9 @@ module vcn_xprop_tb;
 
   // AXI MASTER
   task automatic axi_write(logic [11:0] addr, logic [31:0] data);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
     @(posedge axi_clk);
     #(PERIOD * 0.2);
     s_axi_awvalid = 1'b1;
@@ -209,35 +212,39 @@ module vcn_xprop_tb;
     s_axi_wdata = data;
     s_axi_wstrb = 4'hF;
     s_axi_bready = 1'b1;
-    while (s_axi_awvalid || s_axi_wvalid) begin
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    while (!b_done) begin
       @(posedge axi_clk);
-      if (s_axi_awready === 1'b1)
-        s_axi_awvalid <= 1'b0;
-      if (s_axi_wready === 1'b1)
-        s_axi_wvalid <= 1'b0;
+      aw_done |= s_axi_awvalid && s_axi_awready === 1'b1;
+      w_done |= s_axi_wvalid && s_axi_wready === 1'b1;
+      b_done = s_axi_bvalid === 1'b1;
       #(PERIOD * 0.2);
+      s_axi_awvalid = !aw_done;
+      s_axi_wvalid = !w_done;
     end
-    while (s_axi_bvalid !== 1'b1)
-      @(posedge axi_clk);
-    #(PERIOD * 0.2);
     s_axi_bready = 1'b0;
     axi_writes++;
   endtask
 
   task automatic axi_read(logic [11:0] addr);
+    bit ar_done;
+    bit r_done;
     @(posedge axi_clk);
     #(PERIOD * 0.2);
     s_axi_arvalid = 1'b1;
     s_axi_araddr = addr;
     s_axi_rready = 1'b1;
-    do
+    ar_done = 1'b0;
+    r_done = 1'b0;
+    while (!r_done) begin
       @(posedge axi_clk);
-    while (s_axi_arready !== 1'b1);
-    #(PERIOD * 0.2);
-    s_axi_arvalid = 1'b0;
-    while (s_axi_rvalid !== 1'b1)
-      @(posedge axi_clk);
-    #(PERIOD * 0.2);
+      ar_done |= s_axi_arvalid && s_axi_arready === 1'b1;
+      r_done = s_axi_rvalid === 1'b1;
+      #(PERIOD * 0.2);
+      s_axi_arvalid = !ar_done;
+    end
     s_axi_rready = 1'b0;
     axi_reads++;
   endtask
@@ -262,10 +269,8 @@ module vcn_xprop_tb;
     if (!$value$plusargs("axi_reset_cycles=%d", axi_reset_cycles))
       axi_reset_cycles = 4;
     $display("XPROP resets: rst_n %0d clk cycles, axi_rst_n %0d axi_clk cycles", core_reset_cycles, axi_reset_cycles);
-    if (core_reset_cycles > 0)
-      rst_n = 1'b0;
-    if (axi_reset_cycles > 0)
-      axi_rst_n = 1'b0;
+    rst_n = core_reset_cycles == 0;
+    axi_rst_n = axi_reset_cycles == 0;
     fork
       if (core_reset_cycles > 0)
         #(PERIOD * core_reset_cycles) rst_n = 1'b1;
