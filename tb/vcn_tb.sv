@@ -138,6 +138,7 @@ module vcn_tb;
     longint        due_cycle;
     bit            result_ready;              // every operand taken
     bit            result_done;               // lane result beat transferred
+    longint        result_moves;              // return path moves before the lane result cycle
     logic [2047:0] result;
     logic [2047:0] ret_expect;
   } group_t;
@@ -193,6 +194,7 @@ module vcn_tb;
   int     lane_queue [$];
   int     ret_queue [$];
   bit     ret_pending;
+  longint ret_moves;                          // cycles in which the return path moved
   bit     ret_ready_prev;
   bit     result_valid_q;
 
@@ -774,6 +776,7 @@ module vcn_tb;
     id = lane_queue.pop_front();
     slot = id % RING;
     grp[slot].result_done = 1'b1;
+    grp[slot].result_moves = ret_moves;
     grp[slot].result = s_res_data;
     rank = 0;
     for (int e = 0; e < 32; e++) begin
@@ -822,6 +825,11 @@ module vcn_tb;
             end
           end
         end
+
+        // R0 to R4 in four moves of the return path, which holds only while a presented beat is not taken
+        if (!ret_pending && grp[slot].active > 0 && grp[slot].result_done && ret_moves - grp[slot].result_moves != 4)
+          fail($sformatf("return beat for the group accepted in cycle %0d presented %0d return path moves after its lane result, expected 4",
+                         grp[slot].accept_cycle, ret_moves - grp[slot].result_moves));
       end
       if (ret_ready_prev) begin
         if (ret_queue.size() > 0)
@@ -830,6 +838,8 @@ module vcn_tb;
       end
     end
     ret_pending = s_ret_valid === 1'b1 && !ret_ready_prev;
+    if (!ret_pending)
+      ret_moves++;
   endtask
 
   task automatic advance_pipeline(logic [31:0] took);
@@ -1504,6 +1514,7 @@ module vcn_tb;
     settle_until = 0;
     quiet_left = 0;
     axi_quiet_left = 0;
+    ret_moves = 0;
     policy = 2'b01;
     policy_old = 2'b01;
     policy_before_write = 2'b01;
