@@ -826,7 +826,7 @@ module vcn_tb;
           end
         end
 
-        // R0 to R4 in four moves of the return path, which holds only while a presented beat is not taken
+        // A beat reaches R4 after four moves of the return path, which holds only while a presented beat is not taken.
         if (!ret_pending && grp[slot].active > 0 && grp[slot].result_done && ret_moves - grp[slot].result_moves != 4)
           fail($sformatf("return beat for the group accepted in cycle %0d presented %0d return path moves after its lane result, expected 4",
                          grp[slot].accept_cycle, ret_moves - grp[slot].result_moves));
