@@ -657,11 +657,15 @@ module vcn_tb;
       count_staging++;
       holds_by_phase[cycle_phase]++;
     end
+    // A cycle counts as a tag FIFO stall only if some port was valid in its
+    // decision cycle and no reset held the readies. Whether that must be the
+    // port that is valid now is left open.
     if (fifo_start == TAG_FIFO_DEPTH) begin
       fifo_full_seen = 1'b1;
-      if (!hold_start && (s_valid[0] || s_valid[1])) begin
+      if (!hold_start && (s_valid[0] || s_valid[1]) && (valid_prev[0] || valid_prev[1]) &&
+          !core_low && !(axi_low && axi_low_prev) && cyc > settle_until) begin
         count_fifo_high++;
-        if (!core_low && !axi_low && cyc > settle_until && ((s_valid[0] && valid_prev[0]) || (s_valid[1] && valid_prev[1])))
+        if (!axi_low && ((s_valid[0] && valid_prev[0]) || (s_valid[1] && valid_prev[1])))
           count_fifo_low++;
       end
     end
@@ -1975,6 +1979,21 @@ module vcn_tb;
     mask_mode = MASK_SPARSE;
     return_mode = RETURN_NEVER;
     cycles(120);
+
+    // Valids that drop and rise again against a full tag FIFO
+    for (int i = 0; i < 8; i++) begin
+      issue_mode = ISSUE_OFF;
+      pending_valid[0] = 1'b0;
+      pending_valid[1] = 1'b0;
+      cycles(1 + i % 3);
+      issue_mode = ISSUE_ALWAYS;
+      cycles(4);
+    end
+    issue_mode = ISSUE_OFF;
+    pending_valid[0] = 1'b0;
+    pending_valid[1] = 1'b0;
+    cycles(40);
+    read_registers();
     return_mode = RETURN_ALWAYS;
     drain();
     read_registers();
