@@ -10,13 +10,13 @@ TB := tb/vcn_tb_pkg.sv tb/vcn_tb.sv
 CELL_MODELS := $(wildcard tb/models/*.v)
 TEST ?= smoke
 
-.PHONY: all ci model sim bench early tile-synth tile-place top-place flow-ci \
+.PHONY: all ci model xprop sim bench early tile-synth tile-place top-place flow-ci \
         signoff clean
 
 all: signoff
 
 # CI
-ci: model bench flow-ci early
+ci: model xprop bench flow-ci early
 
 # REFERENCE MODEL
 model:
@@ -30,6 +30,10 @@ build/sim/Vvcn_tb: $(RTL) $(TB) $(CELL_MODELS)
 
 sim: build/sim/Vvcn_tb
 	build/sim/Vvcn_tb +test=$(TEST)
+
+# FOUR-STATE RESET CHECK
+xprop:
+	$(PYTHON) scripts/check_xprop.py
 
 # SIGN-OFF GROUPS RUN IN CI
 bench:
@@ -47,7 +51,7 @@ early: flow-ci
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --early build/flow/vcn/results/1_2_yosys.v --out build/signoff/early/vcn
 
 # FULL SIGN-OFF, outside CI
-signoff:
+signoff: xprop
 	$(MAKE) -C flow all
 	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS)

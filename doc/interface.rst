@@ -265,7 +265,8 @@ The port has a 12-bit address and 32-bit data on ``axi_clk``
 address bits 11:2, so bits 1:0 are ignored. Unmapped addresses read as zero
 and ignore writes. A write updates only the bytes whose ``wstrb``
 bit is set. AW and W may arrive in either order or together. The write takes
-effect once both have been accepted, and B follows. Each ready is registered
+effect at the edge that accepts the later of the two, and B is presented in
+the next cycle. Each ready is registered
 and stays low until the previous transaction's B or R handshake has completed.
 Readies never depend on a valid of the same cycle.
 
@@ -352,6 +353,10 @@ it is in reset:
 - the issue readies, ``lane_res_ready`` and every ``lane_op_valid`` stay low
   until the core reset has also released in every tile, four ``clk`` cycles
   after ``rst_n`` rises;
+- the issue readies are also held low by the AXI reset, and after an AXI
+  reset alone they follow the arbitration rules again from the second ``clk``
+  edge after the second ``axi_clk`` rising edge that follows the rise of
+  ``axi_rst_n``;
 - the AXI readies stay low while either reset is in effect, and rise no
   earlier than the third ``axi_clk`` rising edge after the later of
   ``rst_n`` and ``axi_rst_n`` has risen.
