@@ -88,3 +88,9 @@ Function runs under the sign-off command, at commit 0883505 (RTL):
      - ``vcn``: whole run
      - design, bench, coverage, mutants, size, goals pass; every layout
        check open for want of a routed database
+   * - f04
+     - ``vcn``: design, bench, coverage, mutants, after the bench was
+       strengthened (commit 5645813)
+     - pass; mutants 28 of 30 and 20 of 20 in control logic; survivors 3 and
+       18 change only switches that carry inactive elements, which no port
+       shows

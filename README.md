@@ -39,7 +39,7 @@ estimates.
 | insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | not measured, no clock tree | open |
 | static IR drop | 0.5% tile, 2.0% top, 2.5% flat | not measured | open |
 | RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, f02 |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 19, tile 30 and 20 | f01, f02 |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 | f04, f02 |
 
 ## Layout of the repository
 
@@ -67,6 +67,8 @@ used as installed, and no file of it is kept here.
 The test command is `bash .ci/run`, which runs `make ci`:
 
 - `make model`: the reference model's tests;
+- `make xprop`: a four-state Icarus run in which no control output may be
+  unknown after reset;
 - `make bench`: `signoff run --only lock,design,bench,mutants` at both levels;
 - `make flow-ci`: the tile through placement with its checks and views, and
   the top's synthesis;
@@ -86,6 +88,7 @@ Closed:
 - full RTL at `STAGE_DEPTH` 4, and a testbench of eight runs written from the
   specification, passing at both levels under `signoff`, with coverage and
   mutants within the bars;
+- a four-state reset check with no unknown control output after reset;
 - constraints for both modes at both levels, and both levels through detailed
   placement at the real clock with setup met at SS.
 
