@@ -101,3 +101,18 @@ Open, each listed in `signoff/pending`:
 - the flat per-instance IR map, insertion delay and skew, and the scan flush
   simulation;
 - the RTL is not frozen yet.
+
+Known weaknesses:
+
+- Two mutants survive at the top (3 and 18, the kept stage-5 setting). They
+  change only switches that carry inactive elements, which reach no port, so
+  no port-level test can catch them. The counters' saturation needs 2^32
+  events and is not reached by any run.
+- The bench's power-virus flip count comes from its own settings model, not
+  from the design, which shows no settings at its ports.
+- Hold at the fast corner is +0.2 ps in the placed tile with ideal clocks, and
+  the top's scan inputs miss hold by 10 ps until hold repair after the clock
+  tree.
+- `scripts/check_xprop.py` rewrites two array assignments of
+  `rtl/vcn_settings.sv` into loops in a scratch copy, because Icarus 13 cannot
+  read them.
