@@ -1738,7 +1738,7 @@ module vcn_tb;
 
     // A group with no active element leaves the offset and the kept settings
     // at their reset values and fixes the round-robin priority, so both ports
-    // can start together with the lead mask on the port that wins.
+    // can start together with the opening mask on the port that wins.
     mask_mode = MASK_SCRIPT;
     script[0].push_back(32'h0);
     issue_ports = 2'b01;
