@@ -53,13 +53,14 @@ set_input_delay {*}$core -min 0 [get_ports lane_res_data*]
 # earlier.
 set_input_delay {*}$core -max 460 [get_ports bcast_in*]
 set_input_delay {*}$core -min 0 [get_ports bcast_in*]
-set_output_delay {*}$core -max 0 [get_ports bcast_out*]
-set_output_delay {*}$core -min 0 [get_ports bcast_out*]
 
 # The feedthrough has no register at either end, and the next tile counts on
-# it within 120 ps. OpenSTA adds the 460 ps input delay to the arrival and
-# takes the 30 ps setup uncertainty from the bound, so the bound is 610 ps.
-set_max_delay 610 -from [get_ports bcast_in*] -to [get_ports bcast_out*]
+# it within 120 ps, so bcast_out is due 580 ps after the edge. The bound is an
+# output delay of 937.5 - 30 - 580 ps and not a set_max_delay, because OpenSTA
+# drops the output's reference pin latency under a path exception and keeps
+# the input's, which takes the whole tree's insertion from the 120 ps.
+set_output_delay {*}$core -max 327.5 [get_ports bcast_out*]
+set_output_delay {*}$core -min 0 [get_ports bcast_out*]
 
 # SCAN PORTS
 # No functional data passes the scan ports, but they keep half a period each
