@@ -42,6 +42,68 @@ tile-report:
 	  -rd shapes=$(TILE_BUILD)/reports/tile_place_shapes.txt -rd out=$(TILE_BUILD)/reports/tile_place.png \
 	  -rd width=620 -rd height=780 -rd note="the placed tile, build/flow/vcn_tile/results/3_place.odb"
 
+# TILE ROUTING
+# Clock tree to GDS from the placed tile, on threads of its own.
+ROUTE_CORES ?= 6
+TILE_ROUTE_MAKE = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(REPO_DIR)/flow/tile/config.mk \
+  NUM_CORES=$(ROUTE_CORES) \
+  WORK_HOME=$(TILE_BUILD) \
+  RESULTS_DIR=$(TILE_BUILD)/results \
+  LOG_DIR=$(TILE_BUILD)/logs \
+  REPORTS_DIR=$(TILE_BUILD)/reports \
+  OBJECTS_DIR=$(TILE_BUILD)/objects \
+  DONT_USE_CELLS="$(PLATFORM_DONT_USE)"
+
+.PHONY: tile-cts tile-global-route tile-route tile-stage-report tile-clock-report tile-clock-bad-input
+
+tile-cts: tile-place
+	$(TILE_ROUTE_MAKE) cts
+	$(MAKE) tile-clock-report CLOCK_STAGE=4_cts
+
+tile-global-route: tile-cts
+	$(TILE_ROUTE_MAKE) grt
+
+tile-route: tile-global-route
+	$(TILE_ROUTE_MAKE) route finish
+	test -s $(TILE_BUILD)/results/6_final.odb
+	test -s $(TILE_BUILD)/results/6_final.gds
+	test -s $(TILE_BUILD)/results/6_final.v
+	$(MAKE) tile-clock-report CLOCK_STAGE=6_final
+
+# Timing by corner, utilization and SLVT share of one stage's database
+REPORT_STAGE ?= 6_final
+
+tile-stage-report:
+	$(TILE_ROUTE_MAKE) run \
+	  RUN_SCRIPT=$(REPO_DIR)/flow/tile/report_stage.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+	  REPORT_STAGE=$(REPORT_STAGE)
+	test -s $(TILE_BUILD)/reports/tile_$(REPORT_STAGE).txt
+
+# CLOCK TREE LIMITS
+# The specification's insertion and skew limits, in ps, from the clk pin to
+# every flop at every corner.
+CLOCK_STAGE ?= 6_final
+INSERTION_LIMIT ?= 590
+SKEW_LIMIT ?= 100
+CLOCK_RESULT ?= $(TILE_BUILD)/reports/clock_tree_$(CLOCK_STAGE).txt
+
+tile-clock-report:
+	rm -f $(CLOCK_RESULT)
+	$(TILE_ROUTE_MAKE) run \
+	  RUN_SCRIPT=$(REPO_DIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE) \
+	  CLOCK_STAGE=$(CLOCK_STAGE) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) CLOCK_RESULT=$(CLOCK_RESULT)
+	cat $(CLOCK_RESULT)
+	grep -q '^PASSED' $(CLOCK_RESULT)
+
+# The report must fail on a limit below the measured tree and on a stage
+# that has no database.
+tile-clock-bad-input:
+	! $(MAKE) tile-clock-report INSERTION_LIMIT=50 CLOCK_RESULT=$(TILE_BUILD)/reports/clock_tree_bad_limit.txt
+	grep -q '^FAILED.*insertion' $(TILE_BUILD)/reports/clock_tree_bad_limit.txt
+	! $(MAKE) tile-clock-report CLOCK_STAGE=4_missing CLOCK_RESULT=$(TILE_BUILD)/reports/clock_tree_missing.txt
+	grep -q '^FAILED.*cannot read' $(TILE_BUILD)/reports/clock_tree_missing.txt
+
 # TILE VIEWS
 # Each corner gets a session of its own. The SDC loses its driving cell, which
 # write_timing_model would count into every arc of the view.

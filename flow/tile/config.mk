@@ -30,9 +30,20 @@ export PRE_FLOORPLAN_TCL = $(TILE_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_DIR)/post_floorplan.tcl
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M6
-export HOLD_SLACK_MARGIN = 15
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(TILE_DIR)/post_global_place.tcl
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/post_detail_place.tcl
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again on the tree.
+export PRE_CTS_TCL = $(TILE_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TILE_DIR)/post_cts.tcl
+export TILE_SDC = $(REPO_DIR)/constraints/vcn_tile.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Hold is repaired to 8 ps, which covers the 4 to 6 ps that a block's hold
+# loses in flat timing at the top.
+export HOLD_SLACK_MARGIN = 8

@@ -1,0 +1,80 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb $stage.sdc
+
+# PARASITICS
+# Routed wires are extracted, global routes estimated, and the placed tree's
+# clock wires are taken as M5 as in the flow.
+set clock_net [[ord::get_db_block] findNet clk]
+if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global routes"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/tile_$stage.txt w]
+
+proc say {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+say "$stage, $parasitics"
+
+# TIMING AT EACH CORNER
+# The functional figures hold scan_en at 0, as the sign-off mode does.
+proc corners {title} {
+  foreach scene {slow fast} {
+    set handle [sta::find_scene $scene]
+    say "$title, $scene: setup WNS [ps [sta::worst_slack_scene $handle max]] ps,\
+      TNS [ps [sta::total_negative_slack_scene_cmd $handle max]] ps,\
+      hold WNS [ps [sta::worst_slack_scene $handle min]] ps,\
+      TNS [ps [sta::total_negative_slack_scene_cmd $handle min]] ps"
+  }
+}
+corners "flow constraints"
+set_case_analysis 0 [get_ports scan_en]
+corners "functional"
+
+set worst $::env(REPORTS_DIR)/tile_${stage}_worst.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $worst
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $worst
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $worst
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} >> $worst
+
+# CELLS AND UTILIZATION
+# Fill cells are left out of the area, so the figure compares with placement.
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($micron * $micron)}]
+set cells 0
+set slvt 0
+set buffers 0
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
+  set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  if {[string match {hold*} [$inst getName]]} { incr buffers }
+}
+say "cells: $cells standard cells without taps, $buffers hold buffers,\
+  [format %.1f [expr {100.0 * $slvt / $cells}]]% SLVT"
+say "utilization: [format %.0f $area] um2 with taps, [format %.1f [expr {100.0 * $area / $core_area}]]% of [format %.0f $core_area] um2"
+close $report
