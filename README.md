@@ -20,7 +20,7 @@ The RTL, testbench, reference model and constraints are complete, and both
 levels go through detailed placement. Clock trees, routing, GDS, the full
 sign-off run, IR analysis and scan simulation are not done yet, so nothing is
 signed off. Each figure names its run. The runs and their commits are listed in
-`runs/index.rst`. Placement figures use ideal clocks and placement-estimated
+the run table in `runs/`. Placement figures use ideal clocks and placement-estimated
 parasitics, and the top's rest on views of the placed tile, so they are
 estimates.
 
