@@ -47,3 +47,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Hold is repaired to 8 ps, which covers the 4 to 6 ps that a block's hold
 # loses in flat timing at the top.
 export HOLD_SLACK_MARGIN = 8
+
+# GLOBAL ROUTE
+# Set here rather than in FASTROUTE_TCL, which the placer reads too.
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_DIR)/pre_global_route.tcl
