@@ -57,7 +57,14 @@ TILE_ROUTE_MAKE = $(MAKE) -C $(FLOW_HOME) \
 
 .PHONY: tile-cts tile-global-route tile-route tile-stage-report tile-clock-report tile-clock-bad-input
 
+# The flow's own makefile does not track the hooks, so a changed hook clears
+# the tree and every stage after it.
+CTS_HOOKS := $(REPO_DIR)/flow/tile/pre_cts.tcl $(REPO_DIR)/flow/tile/post_cts.tcl
+
 tile-cts: tile-place
+	for hook in $(CTS_HOOKS); do \
+	  test $(TILE_BUILD)/results/4_1_cts.odb -nt $$hook || { $(TILE_ROUTE_MAKE) clean_cts; break; }; \
+	done
 	$(TILE_ROUTE_MAKE) cts
 	$(MAKE) tile-clock-report CLOCK_STAGE=4_cts
 
