@@ -63,8 +63,19 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - -
      - 2,576 (spine)
      - r04_top_place.rst
+   * - r05
+     - 88167a1
+     - vcn_tile
+     - clock tree and global route
+     - +1.4
+     - 0
+     - +22.8 (FF +8.0)
+     - 0
+     - -
+     - 3,919
+     - r05_tile_grt.rst
 
-Figures of r02 to r04 are at placement with ideal clocks and placement-estimated
+Figures of r02 to r04 are at placement, and r05 at global route, with ideal clocks and placement-estimated
 parasitics, and the top's rest on views written from the placed tile, so they
 are estimates. Overflow and DRC are figures of routing, which no run has
 reached.
