@@ -35,8 +35,8 @@ estimates.
 | setup WNS at SS, placed tile | 0 at sign-off, -47 ps at placement | +6.8 ps, TNS 0 | r03 |
 | setup WNS at SS, placed top | 0 at sign-off, -47 ps at placement | +65.5 ps, TNS 0 | r04 |
 | tile utilization | 52% routed | 47.3% placed, 53.1% after the clock tree | r03, r05 |
-| channels | at most 10 um | 3.996 um | r03 |
-| SLVT share | at most 25% | 0.0% (no repair yet) | r03, r04 |
+| channels | at most 10 um | 3.996 um | r04 |
+| SLVT share | at most 25% | tile 0.5% after repair on the tree, top 0.0% placed | r05, r04 |
 | insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | tile 248 to 345 ps, skew 56 ps at SS (estimate); top not built | r05 |
 | static IR drop | 0.5% tile, 2.0% top, 2.5% flat | not measured | open |
 | RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, f02 |
