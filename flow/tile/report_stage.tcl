@@ -1,24 +1,45 @@
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb $stage.sdc
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # PARASITICS
 # Routed wires are extracted, global routes estimated, and the placed tree's
 # clock wires are taken as M5 as in the flow.
+source $::env(PLATFORM_DIR)/setRC.tcl
 set clock_net [[ord::get_db_block] findNet clk]
 if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set parasitics "extracted"
+  set parasitics extracted
 } elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
   set parasitics "global routes"
 } else {
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
   set parasitics "placement estimate"
 }
-set_propagated_clock [all_clocks]
+
+proc annotate {} {
+  switch $::parasitics {
+    extracted { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+    "global routes" { estimate_parasitics -global_routing }
+    default { estimate_parasitics -placement }
+  }
+}
+annotate
+
+# CONSTRAINTS
+# The committed SDC is read afresh, as sign-off reads it, and not the stage's
+# copy. That copy keeps the reference flop chosen when the tree was built,
+# which after routing is no longer the one nearest the mean arrival. The
+# parasitics are annotated again because OpenSTA times a load set after them
+# wrongly until then.
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+source $::env(TILE_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+annotate
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -58,7 +79,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $w
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} >> $worst
 
 # CELLS AND UTILIZATION
-# Fill cells are left out of the area, so the figure compares with placement.
+# Fill and decap cells are left out, so the figure compares with placement.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($micron * $micron)}]
 set cells 0
@@ -67,7 +88,7 @@ set buffers 0
 set area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} continue
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
   if {[$master getType] eq "CORE_WELLTAP"} continue
   incr cells
