@@ -74,6 +74,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - -
      - 3,919
      - r05_tile_grt.rst
+   * - r06
+     - 228ac2d
+     - vcn_tile
+     - detailed route and final (own build folder)
+     - +62.0
+     - 0
+     - -20.3 (TNS -1.24 ns; FF -20.3, TNS -4.04 ns)
+     - 0
+     - 0
+     - 3,956
+     - r06_tile_route.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal clocks and placement-estimated
 parasitics, and the top's rest on views written from the placed tile, so they

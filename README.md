@@ -17,8 +17,9 @@ with the shared control (`vcn_ctrl`) in a spine in the middle.
 ## Status
 
 The RTL, testbench, reference model and constraints are complete, and both
-levels go through detailed placement. The tile also has a clock tree and a
-global route without overflow. Detailed routing, GDS, the full
+levels go through detailed placement. The tile has also been routed with no
+router marker in a separate build (r06), but it misses hold by 20.3 ps after
+extraction and is at 53.1% utilization. The top's routing, the full
 sign-off run, IR analysis and scan simulation are not done yet, so nothing is
 signed off. Each figure names its run. The runs and their commits are listed in
 the run table in `runs/`. Placement figures use ideal clocks and placement-estimated
@@ -30,14 +31,14 @@ estimates.
 | mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 | f03, bench run `test=mixed` |
 | forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds) | open, see the plan, section Forward latency |
 | tile cells (`STAGE_DEPTH` 4) | planned 23,000 | 22,320 after synthesis | r01 |
-| hold WNS, placed | 0 at sign-off | tile +0.2 ps (FF), top -10.0 ps (scan inputs) | r03, r04 |
+| hold WNS | 0 at sign-off | tile -20.3 ps routed (SS and FF), top -10.0 ps placed (scan inputs) | r06, r04 |
 | spine cells | planned 13,000, corrected to 19,400 | 19,392 after synthesis | f03 |
 | setup WNS at SS, placed tile | 0 at sign-off, -47 ps at placement | +6.8 ps, TNS 0 | r03 |
 | setup WNS at SS, placed top | 0 at sign-off, -47 ps at placement | +65.5 ps, TNS 0 | r04 |
-| tile utilization | 52% routed | 47.3% placed, 53.1% after the clock tree | r03, r05 |
+| tile utilization | 52% routed | 47.3% placed, 53.1% routed | r03, r06 |
 | channels | at most 10 um | 3.996 um | r04 |
 | SLVT share | at most 25% | tile 0.5% after repair on the tree, top 0.0% placed | r05, r04 |
-| insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | tile 248 to 345 ps, skew 56 ps at SS (estimate); top not built | r05 |
+| insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | tile 165 to 254 ps, skew 58 ps at SS (routed, extracted); top not built | r06 |
 | static IR drop | 0.5% tile, 2.0% top, 2.5% flat | not measured | open |
 | RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, f02 |
 | mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 | f04, f02 |
