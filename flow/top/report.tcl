@@ -7,29 +7,12 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set report [open $::env(REPORTS_DIR)/top_place.txt w]
 
-proc say {text} {
-  global report
-  puts $text
-  puts $report $text
-}
-
-proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
+source [file join [file dirname [file normalize [info script]]] .. report_common.tcl]
 
 # TIMING AT EACH CORNER
 # The flow leaves scan_en and test_mode free, so the shift paths are timed at
 # the functional period too. The functional figures hold both at 0, as the
 # sign-off mode does.
-proc corners {title} {
-  foreach scene {slow fast} {
-    set handle [sta::find_scene $scene]
-    say "$title, $scene: setup WNS [ps [sta::worst_slack_scene $handle max]] ps,\
-      TNS [ps [sta::total_negative_slack_scene_cmd $handle max]] ps,\
-      hold WNS [ps [sta::worst_slack_scene $handle min]] ps,\
-      TNS [ps [sta::total_negative_slack_scene_cmd $handle min]] ps"
-  }
-}
 corners "flow constraints"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 corners "functional"
