@@ -39,14 +39,17 @@ if {[catch {
 }
 
 # PARASITICS
-# Routed wires are extracted. Before routing, clock wires are estimated on M5,
-# where the tree is routed, and signal wires by the platform's average.
+# Routed wires come from the flow's SPEF, read for each corner, since
+# extraction in the session annotates one corner only. Before routing, clock
+# wires are estimated on M5, where the tree is routed, and signal wires by the
+# platform's average.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set clock_net [[ord::get_db_block] findNet clk]
-if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/$::env(CLOCK_STAGE).spef
+if {[file exists $spef]} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
   set parasitics "extracted"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing

@@ -5,12 +5,12 @@ set stage $::env(REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 # PARASITICS
-# Routed wires are extracted, global routes estimated, and the placed tree's
-# clock wires are taken as M5 as in the flow.
+# Routed wires come from the flow's SPEF, read for each corner. Extracting in
+# this session annotated the slow corner only, and the fast corner's hold then
+# read 20 ps worse than sign-off's. Global routes are estimated, and the placed
+# tree's clock wires are taken as M5 as in the flow.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set clock_net [[ord::get_db_block] findNet clk]
-if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
-  define_process_corner -ext_model_index 0 X
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   set parasitics "global routes"
@@ -21,7 +21,11 @@ if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
 
 proc annotate {} {
   switch $::parasitics {
-    extracted { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+    extracted {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$::stage.spef
+      }
+    }
     "global routes" { estimate_parasitics -global_routing }
     default { estimate_parasitics -placement }
   }
@@ -35,7 +39,7 @@ annotate
 # parasitics are annotated again because OpenSTA times a load set after them
 # wrongly until then.
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
-source $::env(TILE_SDC)
+source $::env(FLOW_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
