@@ -15,6 +15,8 @@ TEST ?= smoke
 
 all: signoff
 
+include scripts/scan.mk
+
 # CI
 ci: model xprop bench flow-ci early
 
