@@ -44,7 +44,7 @@ tile-report:
 
 # TILE ROUTING
 # Clock tree to GDS from the placed tile, on threads of its own.
-ROUTE_CORES ?= 6
+ROUTE_CORES ?= 8
 TILE_ROUTE_MAKE = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPO_DIR)/flow/tile/config.mk \
   NUM_CORES=$(ROUTE_CORES) \
@@ -59,7 +59,7 @@ TILE_ROUTE_MAKE = $(MAKE) -C $(FLOW_HOME) \
 
 # The flow's own makefile does not track the hooks, so a changed hook clears
 # the tree and every stage after it.
-CTS_HOOKS := $(REPO_DIR)/flow/tile/pre_cts.tcl $(REPO_DIR)/flow/tile/post_cts.tcl
+CTS_HOOKS := $(REPO_DIR)/flow/pre_cts.tcl $(REPO_DIR)/flow/post_cts.tcl
 
 tile-cts: tile-place
 	for hook in $(CTS_HOOKS); do \
@@ -111,11 +111,37 @@ tile-clock-bad-input:
 	! $(MAKE) tile-clock-report CLOCK_STAGE=4_missing CLOCK_RESULT=$(TILE_BUILD)/reports/clock_tree_missing.txt
 	grep -q '^FAILED.*cannot read' $(TILE_BUILD)/reports/clock_tree_missing.txt
 
+# LAYOUT FIGURES
+# Utilization, SLVT share and channel widths of a final database, against the
+# specification's 52% per tile, 25% SLVT and 10 um channels.
+FIGURES_STAGE ?= 6_final
+TOP_BUILD := $(REPO_DIR)/build/flow/vcn
+LAYOUT_FIGURES = ( rm -f $(2); LAYOUT_DB=$(1) LAYOUT_RESULT=$(2) UTILIZATION_LIMIT=$(3) CHANNEL_LIMIT=$(4) SLVT_LIMIT=25 \
+  openroad -exit -no_init -no_splash $(REPO_DIR)/scripts/layout_figures.tcl > $(2).log 2>&1; \
+  cat $(2); grep -q '^PASSED' $(2) )
+
+.PHONY: tile-figures top-figures figures-bad-input
+tile-figures:
+	$(call LAYOUT_FIGURES,$(TILE_BUILD)/results/$(FIGURES_STAGE).odb,$(TILE_BUILD)/reports/layout_figures.txt,52,10)
+
+top-figures:
+	$(call LAYOUT_FIGURES,$(TOP_BUILD)/results/$(FIGURES_STAGE).odb,$(TOP_BUILD)/reports/layout_figures.txt,none,10)
+
+# The figures must fail on limits below the layout's and on a missing database
+figures-bad-input:
+	! $(call LAYOUT_FIGURES,$(TILE_BUILD)/results/$(FIGURES_STAGE).odb,$(TILE_BUILD)/reports/layout_figures_bad.txt,40,10)
+	grep -q '^FAILED: utilization' $(TILE_BUILD)/reports/layout_figures_bad.txt
+	! $(call LAYOUT_FIGURES,$(TOP_BUILD)/results/$(FIGURES_STAGE).odb,$(TOP_BUILD)/reports/layout_figures_bad.txt,none,3)
+	grep -q '^FAILED: channel' $(TOP_BUILD)/reports/layout_figures_bad.txt
+	! $(call LAYOUT_FIGURES,$(TILE_BUILD)/results/missing.odb,$(TILE_BUILD)/reports/layout_figures_missing.txt,52,10)
+	grep -q '^FAILED: cannot read' $(TILE_BUILD)/reports/layout_figures_missing.txt
+
 # TILE VIEWS
 # Each corner gets a session of its own. The SDC loses its driving cell, which
 # write_timing_model would count into every arc of the view.
-VIEW_DIR := $(TILE_BUILD)/views
+VIEW_DIR = $(TILE_BUILD)/views
 VIEW_CORNERS := slow fast typical
+VIEW_STAGE ?= 6_final
 
 tile-views:
 	mkdir -p $(VIEW_DIR)
@@ -123,7 +149,7 @@ tile-views:
 	sed '/^set_driving_cell/d' $(REPO_DIR)/constraints/vcn_tile.sdc > $(VIEW_DIR)/vcn_tile_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  $(TILE_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/vcn_tile_views.sdc || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/vcn_tile_views.sdc || exit 1; \
 	done
 	test -s $(VIEW_DIR)/vcn_tile.lef
 	for corner in $(VIEW_CORNERS); do test -s $(VIEW_DIR)/vcn_tile_$$corner.lib || exit 1; done
@@ -163,13 +189,13 @@ tile-clean:
 	rm -rf $(TILE_BUILD)
 
 # TOP LEVEL
-.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report top-clean pictures all
+.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report top-cts top-global-route top-route top-clean pictures all
 flow-ci: tile-ci
 	$(MAKE) tile-bad-input
-	$(MAKE) tile-views
+	$(MAKE) tile-views VIEW_STAGE=3_place
 	$(MAKE) -C top top-synth
 
-top-synth top-geometry top-floorplan top-place top-report top-clean:
+top-synth top-geometry top-floorplan top-place top-report top-cts top-global-route top-route top-clean:
 	$(MAKE) -C top $@
 
 # PICTURES
