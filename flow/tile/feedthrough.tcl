@@ -22,8 +22,11 @@ foreach out_bterm [$block getBTerms] {
   set in_net [[$block findBTerm "bcast_in\[$bit\]"] getNet]
   set y [[$out_bterm getBBox] yCenter]
 
-  set line_net [odb::dbNet_create $block "bcast_line\[$bit\]"]
-  set line_buffer [odb::dbInst_create $block $line_master "bcast_line_buffer\[$bit\]"]
+  # No created name ends in a bit index. OpenSTA reads such an instance in the
+  # netlist and in a SPEF differently, and sign-off left all 808 nets on them
+  # without parasitics.
+  set line_net [odb::dbNet_create $block "bcast_line_$bit"]
+  set line_buffer [odb::dbInst_create $block $line_master "bcast_line_buffer_$bit"]
   [$line_buffer findITerm A] connect $in_net
   [$line_buffer findITerm Y] connect $line_net
   set out_input [$out_driver findITerm A]

@@ -33,8 +33,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength [[$in_bterm getNet] getITerms]]} {
     utl::error FLW 911 "scan_in\[$chain\] already has loads"
   }
-  set head [odb::dbNet_create $block "scan_chain_head\[$chain\]"]
-  set head_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer\[$chain\]"]
+  set head [odb::dbNet_create $block "scan_chain_head_$chain"]
+  set head_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
   [$head_buffer findITerm A] connect [$in_bterm getNet]
   [$head_buffer findITerm Y] connect $head
   set pin [$in_bterm getBBox]
@@ -59,7 +59,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 912 "scan_out\[$chain\] is not tied low as the RTL leaves it"
   }
   odb::dbInst_destroy $tie
-  set tail_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer\[$chain\]"]
+  set tail_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
   [$tail_buffer findITerm A] connect $previous
   [$tail_buffer findITerm Y] connect [$out_bterm getNet]
   set pin [$out_bterm getBBox]
