@@ -2,7 +2,7 @@
 # The port budgets count from the registers' mean clock arrival, which the SDC
 # finds only once the tree exists. The flow has dropped SDC_FILE by now.
 set ::clock_tree_built 1
-source $::env(TILE_SDC)
+source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

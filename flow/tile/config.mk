@@ -38,15 +38,20 @@ export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/post_detail_place.tcl
 
 # CLOCK TREE
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again on the tree.
-export PRE_CTS_TCL = $(TILE_DIR)/pre_cts.tcl
-export POST_CTS_TCL = $(TILE_DIR)/post_cts.tcl
-export TILE_SDC = $(REPO_DIR)/constraints/vcn_tile.sdc
+export PRE_CTS_TCL = $(TILE_DIR)/../pre_cts.tcl
+export POST_CTS_TCL = $(TILE_DIR)/../post_cts.tcl
+export FLOW_SDC = $(REPO_DIR)/constraints/vcn_tile.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Hold is repaired to 8 ps, which covers the 4 to 6 ps that a block's hold
-# loses in flat timing at the top.
-export HOLD_SLACK_MARGIN = 8
+# Hold is repaired to 12 ps, which covers the 4 to 6 ps that a block's hold
+# loses in flat timing at the top. Sign-off's extraction of the first routed
+# tile gave 8% more slew than the estimates at repair (0.344 ns against the
+# 0.32 limit) and 5 ps less setup slack than global routing.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # GLOBAL ROUTE
 # Set here rather than in FASTROUTE_TCL, which the placer reads too.
