@@ -1,6 +1,10 @@
 include = "signoff/vcn_tile.limits.toml"
 design = "designs/vcn_tile.json"
 
+# The flow's results folder; -D results=... points a run at another build.
+[vars]
+results = "build/flow/vcn_tile/results"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vcn_tile.sdc"]
@@ -68,6 +72,6 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
 [files]
-synth = "build/flow/vcn_tile/results/1_2_yosys.v"
-odb = "build/flow/vcn_tile/results/6_final.odb"
-gds = "build/flow/vcn_tile/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"

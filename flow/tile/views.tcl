@@ -6,13 +6,23 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 
-# PLACED TILE
+# TILE
 # FLOW_FREE_SCAN stays set as in the flow, so the views keep the shift paths'
 # arcs and give scan_en a hold arc only, which is what the top's flow times.
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The routed tile's views carry its clock tree and extracted wires; a placed
+# tile's have ideal clocks and estimated wires, for early top runs only.
+set stage $::env(VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name vcn_tile_$corner $::env(VIEW_DIR)/vcn_tile_$corner.lib
