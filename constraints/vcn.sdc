@@ -21,6 +21,10 @@ if {[info exists ::env(FLOW_FREE_SCAN)]} {
   # Repair would otherwise buffer the scan enable of every spine flop and tile
   # for a one-period path. Their hold stays timed.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # Flow only: repair builds a buffer tree on any net with more loads. The
+  # port select bit reached 104 loads across the tile from one BUFx24 at
+  # 174 ps, and missed setup by 11.5 ps once extracted.
+  set_max_fanout 24 [current_design]
 } else {
   # Functional mode: scan_en low, clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
@@ -63,9 +67,12 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # RESETS
 # The reset-to-ready path runs through each synchronizer's asynchronous clear,
 # which OpenSTA traces only with this setting.
+# The resets' input delays take no reference pin. The bounds below ignore
+# clock latency, but OpenSTA counts a reference pin's latency into the input
+# delay, which on the built tree took the whole insertion from the bound.
 set sta_preset_clear_arcs_enabled 1
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 
 # Both resets are asynchronous outside the block. Each clears its synchronizer
 # without a clock, and the synchronizer output gates the ready outputs at once.

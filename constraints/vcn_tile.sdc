@@ -18,6 +18,10 @@ if {[info exists ::env(FLOW_FREE_SCAN)]} {
   # and clock gate is not timed. Repair would otherwise buffer the whole net
   # for a one-period path. Its hold stays timed.
   set_false_path -setup -from [get_ports scan_en]
+  # Flow only: repair builds a buffer tree on any net with more loads. The
+  # port select bit reached 104 loads across the tile from one BUFx24 at
+  # 174 ps, and missed setup by 11.5 ps once extracted.
+  set_max_fanout 24 [current_design]
 } else {
   # Functional mode: scan_en low, clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]

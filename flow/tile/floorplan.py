@@ -16,12 +16,13 @@ TRACKS = {                                      # layer: (offset, pitch, width)
 
 # SIZE
 # First synthesis of the tile: 2,994 um2 with 4,640 DFFHQNx1. The swap to
-# SDFHx1 adds 0.0729 um2 a flop, and the kit has grown 8 to 24% from the scan
-# netlist to routing, so we size for the middle of that range at 52%.
+# SDFHx1 adds 0.0729 um2 a flop. Routed tiles grew 19 and 21% from the scan
+# netlist, taps, clock tree and 2,200 to 2,850 hold buffers included, and
+# landed at 53.1 and 52.3%, so we size for 22%.
 SYNTH_AREA = 2994.0
 FLOPS = 4640
 SCAN_AREA = SYNTH_AREA + FLOPS * (0.3645 - 0.2916)
-GROWTH = 1.16
+GROWTH = 1.22
 ROUTED_UTILIZATION = 0.52
 
 # The width is set by the 24 signal pins of each element column on the north
