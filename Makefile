@@ -16,6 +16,7 @@ TEST ?= smoke
 all: signoff
 
 include scripts/scan.mk
+include scripts/ir.mk
 
 # CI
 ci: model xprop bench flow-ci early

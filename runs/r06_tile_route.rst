@@ -7,6 +7,11 @@ folder, six threads, 59 minutes of detailed routing, peak 12.2 GB). The target
 has not been run from a clean checkout, and sign-off was not run on the
 result.
 
+Note added after r07: the hold figures below came from a report that
+extracted parasitics in its own session, which annotated the slow corner only.
+Read from the flow's SPEF for each corner, this layout gives setup -3.4 ps and
+hold +1.3 ps, as sign-off's timing checks did (runs/r07_tile_signoff.rst).
+
 The router converged with no marker (8,083, 699, 460, 18, 3, 0 violations by
 pass), on 191,104 um of wire. Timing below is from extraction with the
 committed SDC read afresh (commit 228ac2d).
