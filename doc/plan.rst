@@ -315,6 +315,20 @@ every tile on its north edge. Each tile builds its own tree from that pin.
 Clock gates are ICG cells behind one wrapper, with their test enable on
 ``scan_en``.
 
+The trunk is a balanced tree of BUFx12 fixed in the clock strip: a root at the
+die's centre, one buffer halfway to each side, one at the middle of each side's
+four tile pins and one between each pair of pins. The row is symmetric about
+the centre, so every tile pin is reached over the same buffers and wire. The
+spine's registers hang on a tap beside ``u_tile0``'s pin, on that pin's net, so
+the spine's tree starts where the tiles' trees start at every corner. A tap
+taken at the root instead and delayed by buffers to meet the tiles at the slow
+corner left the spine 50 to 70 ps early at the fast corner, because buffers
+speed up more than the trunk's wires, and the top's lane inputs then needed
+hold buffers at 1,773 tile pins. The spine's tree and ``axi_clk``'s tree are
+built by the tree builder, and ``axi_clk`` is delayed at its root by BUFx12
+until its registers' mean arrival is within about 10 ps of the tiles',
+averaged over the slow and fast corners.
+
 Resets
 ------
 

@@ -15,11 +15,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
 
-# Views written from the placed tile until the tile is routed: every top figure
-# that rests on them is an estimate.
+# The routed tile's abstract, its GDS, and a timing view per corner, each
+# written in a session of its own
 [[macro]]
 name = "vcn_tile"
 lef = "build/flow/vcn_tile/views/vcn_tile.lef"
+gds = "build/flow/vcn_tile/results/6_final.gds"
 lib = { slow = "build/flow/vcn_tile/views/vcn_tile_slow.lib", typical = "build/flow/vcn_tile/views/vcn_tile_typical.lib", fast = "build/flow/vcn_tile/views/vcn_tile_fast.lib" }
 
 [files]

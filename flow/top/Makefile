@@ -23,7 +23,7 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
   REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects
 
-.PHONY: top-synth top-geometry top-floorplan top-place top-report top-clean
+.PHONY: top-synth top-geometry top-floorplan top-place top-report top-cts top-global-route top-route top-clean
 
 top-synth:
 	$(TOP_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -39,6 +39,26 @@ top-floorplan: top-synth top-geometry
 
 top-place: top-floorplan
 	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" place
+
+# CLOCK TREE TO GDS
+# The flow's own makefile does not track the hooks, so a changed hook clears
+# the tree and every stage after it.
+CTS_HOOKS := $(wildcard $(REPO_DIR)/flow/*_cts.tcl $(REPO_DIR)/flow/top/*_cts.tcl $(REPO_DIR)/flow/top/clock_*.tcl)
+
+top-cts: top-place
+	for hook in $(CTS_HOOKS); do \
+	  test $(TOP_BUILD)/results/4_1_cts.odb -nt $$hook || { $(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" clean_cts; break; }; \
+	done
+	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" cts
+
+top-global-route: top-cts
+	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" grt
+
+top-route: top-global-route
+	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" route finish
+	test -s $(TOP_BUILD)/results/6_final.odb
+	test -s $(TOP_BUILD)/results/6_final.gds
+	test -s $(TOP_BUILD)/results/6_final.v
 
 top-report:
 	$(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=top_report

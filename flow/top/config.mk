@@ -61,3 +61,26 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/spine_members.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The trunk to the tiles is built ahead of the tree builder, and the spine's
+# and axi_clk's roots are delayed after it. Timing is repaired in
+# POST_CTS_TCL, after the SDC is read again on the tree.
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export FLOW_SDC = $(REPO_DIR)/constraints/vcn.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
+# ROUTING
+# Signals on M1 to M7, with M7 the only layer over the tiles. M8 and M9 carry
+# power only.
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl

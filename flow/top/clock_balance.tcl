@@ -1,0 +1,141 @@
+# TAP DELAYS
+# The tiles' registers see clk after the trunk and the tile's own tree, whose
+# insertion the tile's view gives as its clock tree path. The spine's tap and
+# axi_clk, which is phase aligned with clk, get delay buffers at their roots
+# until their registers' mean arrival is within about 10 ps of the tiles'
+# registers'. The delays are BUFx12 like the trees', because delay
+# cells slow down more than buffers from the fast corner to the slow one, and
+# a chain of them balanced at one corner left the spine 77 ps early at the
+# other.
+global balance_block target
+set balance_block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tile's insertion at each corner, midway between its shortest and
+# longest clock tree path for a rising edge
+proc tile_insertion {view} {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 985 "$view has no $kind"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set insertion [dict create slow [tile_insertion $::env(TILE_SLOW_LIB)] fast [tile_insertion $::env(TILE_FAST_LIB)]]
+
+# Mean rising arrival of some clock pins in ps at each corner, from the
+# sign-off helper that the SDC sources
+proc mean_arrival {pins clock} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock]} {
+      utl::error FLW 984 "No rising $clock arrival at [get_full_name $pin]: $arrivals"
+    }
+    dict for {corner seconds} [dict get $arrivals $clock] {
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + $seconds * 1e12 / [llength $pins]}]
+    }
+  }
+  return $sums
+}
+
+set tile_pins [get_pins u_tile*/clk]
+set spine_pins {}
+set axi_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match u_tile* [get_full_name $pin]]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    utl::error FLW 986 "[get_full_name $pin] is reached by [llength $clocks] clocks"
+  }
+  if {[get_name [lindex $clocks 0]] eq "axi_clk"} {
+    lappend axi_pins $pin
+  } else {
+    lappend spine_pins $pin
+  }
+}
+set target {}
+dict for {corner arrival} [mean_arrival $tile_pins clk] {
+  dict set target $corner [expr {$arrival + [dict get $insertion $corner]}]
+}
+utl::info FLW 987 "Tile registers at [format {%.1f ps slow, %.1f ps fast} [dict get $target slow] [dict get $target fast]]"
+
+# A delay buffer goes between the root net and all of its loads
+proc delay_root {net_name index master} {
+  global balance_block
+  set net [$balance_block findNet $net_name]
+  set buffer [odb::dbInst_create $balance_block [[ord::get_db] findMaster $master] ${net_name}_delay$index]
+  set delayed [odb::dbNet_create $balance_block ${net_name}_delayed$index]
+  $delayed setSigType CLOCK
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [expr {[$box yMin] - 2000}]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return ${net_name}_delayed$index
+}
+
+# The buffers slow down more from the fast corner to the slow one than the
+# trunk's wires and the tile's tree, so one corner cannot be met exactly. The
+# delay stops once the two corners' shortfalls average under 10 ps.
+proc shortfall {pins clock} {
+  set arrival [mean_arrival $pins $clock]
+  set sum 0.0
+  dict for {corner time} $::target {
+    set sum [expr {$sum + $time - [dict get $arrival $corner]}]
+  }
+  return [expr {$sum / [dict size $::target]}]
+}
+
+# The first buffer's effect sets how many more go in at once, and the timing
+# is then updated once for each further buffer that is still needed.
+foreach {root clock pins} [list clk_spine clk $spine_pins axi_clk axi_clk $axi_pins] {
+  set index 0
+  set net $root
+  set late [shortfall $pins $clock]
+  while {$late > 10} {
+    if {$index >= 32} {
+      utl::error FLW 988 "$root is still [format %.1f $late] ps early after $index delay buffers"
+    }
+    set count 1
+    if {$index == 1} {
+      set count [expr {max(1, int(($late - 10) / max(5.0, $step)))}]
+    }
+    for {set added 0} {$added < $count} {incr added} {
+      set net [delay_root $net $index BUFx12_ASAP7_75t_L]
+      incr index
+    }
+    estimate_parasitics -placement
+    set step [expr {$late - [shortfall $pins $clock]}]
+    set late [expr {$late - $step}]
+    set step [expr {$step / $count}]
+  }
+  set arrival [mean_arrival $pins $clock]
+  utl::info FLW 989 "$root: $index delay buffers, registers at [format {%.1f ps slow, %.1f ps fast} [dict get $arrival slow] [dict get $arrival fast]]"
+}

@@ -1,0 +1,121 @@
+# CLOCK TRUNK
+# A balanced tree of BUFx12 in the north strip takes clk from its pin to the
+# eight tiles' clk pins: a root at the die's centre, one buffer halfway to
+# each side, one at the middle of each side's four pins, and one between each
+# pair of pins. The row is symmetric about the centre, so every tile pin is
+# reached over the same buffers and the same wire. The spine's registers hang
+# on a tap of their own beside the innermost west tile pin, on that pin's net,
+# so that the spine sees the same trunk as the tiles at every corner. The
+# builder makes the spine's tree, and the tap is delayed after it to meet the
+# tiles' registers (clock_balance.tcl).
+# The flow sources this file inside a procedure, so what the procedures
+# below share is global.
+global trunk_block trunk_master trunk_site trunk_y
+set trunk_block [ord::get_db_block]
+set block $trunk_block
+set micron [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set trunk_site [expr {round(0.054 * $micron)}]
+set row_height [expr {round(0.27 * $micron)}]
+
+set clock_net [$block findNet clk]
+if {$clock_net eq "NULL"} {
+  utl::error FLW 980 "No clk net"
+}
+
+# SINKS
+# Each tile's clk pin by its x, and every other load of clk for the spine tap
+set tile_pins {}
+set spine_loads {}
+set tile_top 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    lappend tile_pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
+  } elseif {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+    lappend spine_loads $iterm
+  }
+}
+if {[llength $tile_pins] != 8} {
+  utl::error FLW 981 "clk reaches [llength $tile_pins] tile pins, not 8"
+}
+set tile_pins [lsort -integer -index 1 $tile_pins]
+
+# The trunk's buffers stand two rows above the tiles, fixed, because the tree
+# builder moved the spine's tap to the middle of its registers otherwise
+set trunk_y [expr {$tile_top + 2 * $row_height}]
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+
+proc trunk_buffer {name x} {
+  global trunk_block trunk_master trunk_site trunk_y
+  set inst [odb::dbInst_create $trunk_block $trunk_master $name]
+  set x [expr {$x - [$trunk_master getWidth] / 2}]
+  $inst setLocation [expr {$x - $x % $trunk_site}] $trunk_y
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+proc trunk_net {name driver loads} {
+  global trunk_block
+  set net [odb::dbNet_create $trunk_block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+  }
+  return $net
+}
+
+proc mean_x {pins} {
+  set sum 0
+  foreach pin $pins {
+    incr sum [lindex $pin 1]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# ROOT
+set root [trunk_buffer clk_trunk_root $centre]
+foreach load $spine_loads {
+  $load disconnect
+}
+[$root findITerm A] connect $clock_net
+
+# SIDES, from the root out
+set side_inputs {}
+set pair_index 0
+set tap [trunk_buffer clk_spine_tap [lindex $tile_pins 3 1]]
+foreach side {west east} pins [list [lrange $tile_pins 0 3] [lrange $tile_pins 4 7]] {
+  set side_x [mean_x $pins]
+  set half [trunk_buffer clk_trunk_${side}_half [expr {($centre + $side_x) / 2}]]
+  set middle [trunk_buffer clk_trunk_${side} $side_x]
+  lappend side_inputs [$half findITerm A]
+  trunk_net clk_trunk_${side}_half $half [list [$middle findITerm A]]
+  set pair_inputs {}
+  foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+    set buffer [trunk_buffer clk_trunk_pair$pair_index [mean_x $pair]]
+    lappend pair_inputs [$buffer findITerm A]
+    set loads [lmap pin $pair {lindex $pin 0}]
+    if {$pair_index == 1} {
+      lappend loads [$tap findITerm A]
+    }
+    trunk_net clk_trunk_pair$pair_index $buffer $loads
+    incr pair_index
+  }
+  trunk_net clk_trunk_$side $middle $pair_inputs
+}
+
+# ROOT NET AND SPINE TAP
+trunk_net clk_trunk $root $side_inputs
+trunk_net clk_spine $tap $spine_loads
+utl::info FLW 982 "Clock trunk to [llength $tile_pins] tile pins, [llength $spine_loads] spine loads on clk_spine"
+
+# The builder makes trees for the spine's tap and for axi_clk only, and leaves
+# the trunk as it stands.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets {clk_spine axi_clk}]
