@@ -17,6 +17,7 @@ all: signoff
 
 include scripts/scan.mk
 include scripts/ir.mk
+include scripts/flat.mk
 
 # CI
 ci: model xprop bench flow-ci early
