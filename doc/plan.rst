@@ -501,8 +501,11 @@ per cycle.
 Power grid
 ----------
 
-The tile grid uses M1 and M2 followpins with M5 and M6 straps, denser over the
-Benes columns and the clock buffers, and exposes its pins on M6. The top adds
+The tile grid uses M1 and M2 followpins with M5 straps every 2.7 um and M6
+straps every 5.4 um, twice as dense over the Benes rows, and exposes its pins on
+M6. With M5 every 5.4 um the rails dropped 2 to 3 mV between via stacks, and
+10.5 mV under the east edge's broadcast output buffers, 5.3 um from the last
+strap (run r07). The top adds
 M7 straps over the tiles, connected to the tile M6 pins, and an M8 and M9 mesh.
 The bumps sit on a 50 um grid fixed to the die origin, 20 um square, with whole
 columns alternating between VDD and VSS. Each rail therefore has a bump every
@@ -579,13 +582,13 @@ Floorplan
 Tile
 ~~~~
 
-The tile's core is 76.032 x 98.01 um (1,408 sites by 363 rows) and its die
-78.192 x 100.17 um. The scan netlist has 3,332 um2 of cells (the synthesized
-2,994 um2 plus the larger scan flops). We allow 16% growth to routing, the
-middle of the 8 to 24% seen on this kit, so the routed tile lands at
-3,332 x 1.16 / 0.52 = 7,433 um2, which gives 363 rows at 76 um. The placed
-tile is at 47.3%, which leaves about 10% for the clock tree, hold buffers and
-repair. The width follows the plan. The pins alone would fit in about 37 um.
+The tile's core is 76.032 x 102.87 um (1,408 sites by 381 rows) and its die
+78.192 x 105.03 um. The scan netlist has 3,332 um2 of cells (the synthesized
+2,994 um2 plus the larger scan flops). The first two routed tiles grew 19% and
+21% from the scan netlist, with 2,200 to 2,850 hold buffers, and landed at
+53.1% and 52.3% (runs r06 and r07), so we allow 22%, and the routed tile lands
+at 3,332 x 1.22 / 0.52 = 7,818 um2, which gives 381 rows at 76 um. The width
+follows the plan. The pins alone would fit in about 37 um.
 
 The 32 element columns run east to west. The column of element ``e`` is formed
 from its bits as ``e4 e2 e1 e0 e3``, which puts the distance-8 pairs side by
@@ -611,11 +614,12 @@ total wire. An order with the distance-16 pairs adjacent would make stages 4 to
 Top
 ~~~
 
-The die is 717.984 x 110.43 um: two end margins of 3.996 um, eight tiles of
-78.192 um, eight channels of 3.996 um and a spine of 52.488 um. The height is a
+The die is 715.716 x 115.29 um: two end margins of 3.996 um, eight tiles of
+78.192 um, eight channels of 3.996 um and a spine of 50.22 um. The height is a
 2.16 um strip on the south edge, the tile, and an 8 um clock strip on the north
 edge, rounded up to whole rows. The spine is sized from its synthesis (2,336
-um2 and 2,884 flops) with the scan swap, 16% growth and a 52% target.
+um2 and 2,884 flops) with the scan swap, 16% growth and a 52% target, over the
+full core height.
 
 .. list-table::
    :header-rows: 1
@@ -624,31 +628,31 @@ um2 and 2,884 flops) with the scan swap, 16% growth and a 52% target.
      - x of lower left (um)
      - orientation
    * - ``u_tile3``
-     - 4.014
+     - 3.996
      - MY
    * - ``u_tile2``
-     - 86.202
+     - 86.184
      - MY
    * - ``u_tile1``
-     - 168.390
+     - 168.372
      - MY
    * - ``u_tile0``
-     - 250.578
+     - 250.560
      - MY
    * - spine fence
-     - 332.748 to 385.236
+     - 332.748 to 382.968
      -
    * - ``u_tile4``
-     - 389.232
+     - 386.964
      - R0
    * - ``u_tile5``
-     - 471.420
+     - 469.152
      - R0
    * - ``u_tile6``
-     - 553.608
+     - 551.340
      - R0
    * - ``u_tile7``
-     - 635.796
+     - 633.528
      - R0
 
 Every tile sits at y = 2.16 um, and the mirrored tiles are moved 0.018 um onto

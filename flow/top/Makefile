@@ -3,8 +3,8 @@ PYTHON ?= python3
 REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_BUILD := $(REPO_DIR)/build/flow/vcn
 
-# Four threads for every top run, whatever the caller passes.
-override NUM_CORES := 4
+# Six threads for every top run, whatever the caller passes.
+override NUM_CORES := 6
 
 # The platform's own list is replaced: DFFHQx4 has no scan twin, and SLVT
 # cells are kept out of synthesis so that they enter only through repair.
