@@ -78,6 +78,23 @@ tile-route: tile-global-route
 	test -s $(TILE_BUILD)/results/6_final.v
 	$(MAKE) tile-clock-report CLOCK_STAGE=6_final
 
+# HOLD ECO
+# On the routed tile, the clock leaf buffers of flops under the hold margin
+# are swapped to their SLVT twins, and the final report and GDS are written
+# again. The routed database and SPEF are kept as the ECO's input, so the
+# stage gives the same result when it is run again.
+ECO_HOLD_MARGIN ?= 3
+
+.PHONY: tile-eco
+tile-eco: tile-route
+	test -s $(TILE_BUILD)/results/6_1_fill_routed.odb || cp $(TILE_BUILD)/results/6_1_fill.odb $(TILE_BUILD)/results/6_1_fill_routed.odb
+	test -s $(TILE_BUILD)/results/6_final_routed.spef || cp $(TILE_BUILD)/results/6_final.spef $(TILE_BUILD)/results/6_final_routed.spef
+	$(TILE_ROUTE_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/tile/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	grep -q 'FLW-0994' $(TILE_BUILD)/logs/6_eco_hold.log
+	$(TILE_ROUTE_MAKE) do-6_report do-gds
+	$(MAKE) tile-clock-report CLOCK_STAGE=6_final
+
 # Timing by corner, utilization and SLVT share of one stage's database
 REPORT_STAGE ?= 6_final
 

@@ -31,10 +31,12 @@ set failures {}
 set lines {}
 
 # CELLS
-# Fill and decap cells are left out of the area, taps counted
+# Fill, decap and tap cells are left out of the area, as in sign-off's cell
+# area. The taps' share is reported beside it.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($micron * $micron)}]
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
@@ -48,8 +50,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] eq "CORE_WELLTAP"} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
@@ -67,10 +72,10 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 lappend lines [format "die %.3f x %.3f um, core %.3f x %.3f um (%.0f um2)" \
   [expr {[[$block getDieArea] dx] / $micron}] [expr {[[$block getDieArea] dy] / $micron}] \
   [expr {[$core dx] / $micron}] [expr {[$core dy] / $micron}] $core_area]
-lappend lines [format "utilization %.1f%% (%.0f um2 of cells with taps in %.0f um2 free of macros; limit %s%%)" \
-  $utilization $cell_area $free_area $utilization_limit]
+lappend lines [format "utilization %.2f%% (%.0f um2 of cells in %.0f um2 free of macros; limit %s%%), %.2f%% with %.0f um2 of taps" \
+  $utilization $cell_area $free_area $utilization_limit [expr {100.0 * ($cell_area + $tap_area) / $free_area}] $tap_area]
 if {$utilization_limit ne "none" && $utilization > $utilization_limit} {
-  lappend failures [format "utilization %.1f%% over %s%%" $utilization $utilization_limit]
+  lappend failures [format "utilization %.2f%% over %s%%" $utilization $utilization_limit]
 }
 
 # SLVT
