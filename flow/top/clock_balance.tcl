@@ -113,8 +113,10 @@ proc shortfall {pins clock} {
   return [expr {$sum / [dict size $::target]}]
 }
 
-# The first buffer's effect sets how many more go in at once, and the timing
-# is then updated once for each further buffer that is still needed.
+# The first buffer's effect sets how many more go in at once, half of what it
+# suggests and at most eight, since the first one also drives the longest
+# wire. The timing is then updated for each further buffer that is still
+# needed.
 foreach {root clock pins} [list clk_spine clk $spine_pins axi_clk axi_clk $axi_pins] {
   set index 0
   set net $root
@@ -125,7 +127,7 @@ foreach {root clock pins} [list clk_spine clk $spine_pins axi_clk axi_clk $axi_p
     }
     set count 1
     if {$index == 1} {
-      set count [expr {max(1, int(($late - 10) / max(5.0, $step)))}]
+      set count [expr {min(8, max(1, int(0.5 * ($late - 10) / max(5.0, $step))))}]
     }
     for {set added 0} {$added < $count} {incr added} {
       set net [delay_root $net $index BUFx12_ASAP7_75t_L]
