@@ -31,8 +31,8 @@ set failures {}
 set lines {}
 
 # CELLS
-# Fill, decap and tap cells are left out of the area, as in sign-off's cell
-# area. The taps' share is reported beside it.
+# Fill and decap cells are left out of the area and taps are counted, as in
+# sign-off's utilisation figure. The share without taps is reported beside it.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($micron * $micron)}]
 set cell_area 0.0
@@ -68,12 +68,12 @@ if {$cells == 0} {
 # Of the core less the macros, as the placer counts it. The top's limit is
 # "none": its strips and spine have no target.
 set free_area [expr {$core_area - $macro_area}]
-set utilization [expr {100.0 * $cell_area / $free_area}]
+set utilization [expr {100.0 * ($cell_area + $tap_area) / $free_area}]
 lappend lines [format "die %.3f x %.3f um, core %.3f x %.3f um (%.0f um2)" \
   [expr {[[$block getDieArea] dx] / $micron}] [expr {[[$block getDieArea] dy] / $micron}] \
   [expr {[$core dx] / $micron}] [expr {[$core dy] / $micron}] $core_area]
-lappend lines [format "utilization %.2f%% (%.0f um2 of cells in %.0f um2 free of macros; limit %s%%), %.2f%% with %.0f um2 of taps" \
-  $utilization $cell_area $free_area $utilization_limit [expr {100.0 * ($cell_area + $tap_area) / $free_area}] $tap_area]
+lappend lines [format "utilization %.2f%% (%.0f um2 of cells and taps in %.0f um2 free of macros; limit %s%%), %.2f%% without the %.0f um2 of taps" \
+  $utilization [expr {$cell_area + $tap_area}] $free_area $utilization_limit [expr {100.0 * $cell_area / $free_area}] $tap_area]
 if {$utilization_limit ne "none" && $utilization > $utilization_limit} {
   lappend failures [format "utilization %.2f%% over %s%%" $utilization $utilization_limit]
 }

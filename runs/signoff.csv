@@ -1,0 +1,20 @@
+name,figure,value
+vcn_tile,bench_cycles,3271
+vcn_tile,bench_max_forward_cycles,15
+vcn_tile,bench_mixed_groups_per_cycle,0.934
+vcn_tile,bench_power_window_end_ns,3023.6
+vcn_tile,bench_power_window_start_ns,209.6
+vcn_tile,bench_stress20_groups_per_cycle,0.792
+vcn_tile,bench_switch_flips_per_cycle,214
+vcn_tile,cell_area_um2,4029.39
+vcn_tile,core_area_um2,7821.41
+vcn_tile,die_area_um2,8212.51
+vcn_tile,excepted_endpoints,0
+vcn_tile,exceptions,2
+vcn_tile,hold_slack_ns,0.002699
+vcn_tile,period_ns,0.9375
+vcn_tile,power_mw,28.9433
+vcn_tile,setup_slack_ns,0.006353
+vcn_tile,synth_cells,22320
+vcn_tile,timed_endpoints,21166
+vcn_tile,wire_length_um,196607
