@@ -40,9 +40,10 @@ xprop:
 	$(PYTHON) scripts/check_xprop.py
 
 # SIGN-OFF GROUPS RUN IN CI
+# Coverage joined them at RTL freeze (commit 0883505).
 bench:
-	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci/vcn_tile
-	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci/vcn
+	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci/vcn_tile
+	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci/vcn
 
 # FLOW
 # The tile flow and its checks (floorplan, scan and placement targets), the
@@ -55,10 +56,17 @@ early: flow-ci
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --early build/flow/vcn/results/1_2_yosys.v --out build/signoff/early/vcn
 
 # FULL SIGN-OFF, outside CI
+# Both levels to GDS, sign-off of each, and the project's own checks of the
+# routed netlists and drop maps. Each step runs even if sign-off reports a
+# miss, and the target fails at the end if any of them failed.
 signoff: xprop
 	$(MAKE) -C flow all
-	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) || status=1; \
+	$(MAKE) scan-tile scan-bad-input || status=1; \
+	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) || status=1; \
+	$(MAKE) scan-top flat-timing ir-map || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/sim build/signoff

@@ -220,13 +220,26 @@ top-synth top-geometry top-floorplan top-place top-report top-cts top-global-rou
 PICTURES := $(TILE_BUILD)/reports/tile_place.png:vcn_tile_place.png \
   $(REPO_DIR)/build/flow/vcn/reports/top_place.png:vcn_top_place.png
 
+# The routed pictures are the flow's own final images, cut down in size.
+ROUTED_PICTURES := $(TILE_BUILD)/reports/final_routing.webp.png:vcn_tile_route.png:480 \
+  $(REPO_DIR)/build/flow/vcn/reports/final_routing.webp.png:vcn_top_route.png:1600
+
 pictures:
+	for entry in $(ROUTED_PICTURES); do \
+	  set -- $$(echo $$entry | tr ':' ' '); \
+	  convert $$1 -resize $$3x -colors 64 PNG8:$(REPO_DIR)/runs/$$2 || exit 1; \
+	  test $$(stat -c %s $(REPO_DIR)/runs/$$2) -lt 200000 || { echo "runs/$$2 is not below 200 kB" >&2; exit 1; }; \
+	done
 	for pair in $(PICTURES); do \
 	  picture=$${pair%%:*}; \
 	  test $$(stat -c %s $$picture) -lt 200000 || { echo "$$picture is not below 200 kB" >&2; exit 1; }; \
 	  cp $$picture $(REPO_DIR)/runs/$${pair##*:}; \
 	done
 
-all:
-	@echo "The flow stops at placement for now: no clock tree, routing or GDS yet" >&2
-	@exit 1
+# EVERY LEVEL TO GDS
+# The tile with its ECO and views, then the top on those views
+all: tile-eco
+	$(MAKE) tile-views
+	$(MAKE) tile-figures
+	$(MAKE) top-route
+	$(MAKE) top-figures

@@ -78,18 +78,42 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 228ac2d
      - vcn_tile
      - detailed route and final (own build folder)
-     - +62.0
-     - 0
-     - -20.3 (TNS -1.24 ns; FF -20.3, TNS -4.04 ns)
+     - -3.4 (corrected report, see r07)
+     - -5.9
+     - +17.8 (FF +1.3)
      - 0
      - 0
      - 3,956
      - r06_tile_route.rst
+   * - r07
+     - 71d746e
+     - vcn_tile
+     - final, then whole sign-off
+     - -11.5
+     - -125.5
+     - +21.3 (FF +3.8)
+     - 0
+     - 0
+     - 4,028
+     - r07_tile_signoff.rst
+   * - r09
+     - fee19f5
+     - vcn_tile
+     - final, hold ECO, whole sign-off: SIGNOFF PASS
+     - +6.35
+     - 0
+     - +25.1 (FF +2.70)
+     - 0
+     - 0
+     - 4,068
+     - r09_tile_final.rst
 
-Figures of r02 to r04 are at placement, and r05 at global route, with ideal clocks and placement-estimated
-parasitics, and the top's rest on views written from the placed tile, so they
-are estimates. Overflow and DRC are figures of routing, which no run has
-reached.
+Figures of r02 to r04 are at placement, and r05 at global route, with ideal
+clocks and placement-estimated parasitics, and the top's rest on views written
+from the placed tile, so they are estimates. The figures of r06 and r07 are the
+flow's extraction read for each corner, and r09's are sign-off's. Areas from
+r06 on include taps. Run r08 was stopped in detailed routing and gave no
+figures (see r09).
 
 Function runs under the sign-off command, at commit 0883505 (RTL):
 
