@@ -95,3 +95,9 @@ Test
   chains 64 to 71 are the spine's, with the AXI-domain flops on chains of their
   own. Every chain inverts, because the kit's scan flops have only an inverted
   output.
+- ``make scan-tile`` and ``make scan-top`` trace the chains of the final
+  netlists and write the chain lists (chain, position, instance, clock domain,
+  parity) to ``build/scan/vcn_tile/scan_chains.txt`` and
+  ``build/scan/vcn/scan_chains.txt``, then shift a stream through every chain
+  in simulation. The tile has eight chains of 580 flops (run r09). Each tile's
+  scan ports sit over that tile on the north edge.

@@ -9,39 +9,45 @@ source positions through the same network in reverse. The block is one row of
 eight hardened bit-slice tiles (`vcn_tile`, one byte of every element each)
 with the shared control (`vcn_ctrl`) in a spine in the middle.
 
+![Routed tile](runs/vcn_tile_route.png)
+
+*Routed tile `vcn_tile`, 78.192 x 105.03 um, north edge up (run r09, commit fee19f5).*
+
 ![Placed top level](runs/vcn_top_place.png)
 
 *Placed top level, west to east `u_tile3` to `u_tile0`, the spine, `u_tile4` to
-`u_tile7` (run r04, commit d2de40d).*
+`u_tile7` (run r04, commit d2de40d, before the tile was re-sized).*
 
 ## Status
 
-The RTL, testbench, reference model and constraints are complete, and both
-levels go through detailed placement. The tile has also been routed with no
-router marker in a separate build (r06), but it misses hold by 20.3 ps after
-extraction and is at 53.1% utilization. The top's routing, the full
-sign-off run, IR analysis and scan simulation are not done yet, so nothing is
-signed off. Each figure names its run. The runs and their commits are listed in
-the run table in `runs/`. Placement figures use ideal clocks and placement-estimated
-parasitics, and the top's rest on views of the placed tile, so they are
-estimates.
+The tile is routed and signed off: `signoff run signoff/vcn_tile.toml` reads
+SIGNOFF PASS on run r09 (commit fee19f5 with the ECO, figures recorded in
+`runs/signoff.csv` at commit 453149f). Its utilization is 0.02 points over the
+52% target and is listed as a miss. The top is being taken through its clock
+trunk and routing on the routed tile's views (run r10); its sign-off, flat
+timing and IR maps are open. Each figure names its run, and the runs and their
+commits are listed in the run table in `runs/`.
+
+RTL freeze: the RTL is frozen at commit 0883505, the last commit that changed
+`rtl/`. From then on CI runs coverage with the bench and mutants at both
+levels. Any later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 | f03, bench run `test=mixed` |
+| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 | r09 sign-off, bench run `test=mixed` |
 | forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds) | open, see the plan, section Forward latency |
-| tile cells (`STAGE_DEPTH` 4) | planned 23,000 | 22,320 after synthesis | r01 |
-| hold WNS | 0 at sign-off | tile -20.3 ps routed (SS and FF), top -10.0 ps placed (scan inputs) | r06, r04 |
+| tile cells (`STAGE_DEPTH` 4) | planned 23,000 | 22,320 after synthesis, 28,405 routed | r01, r09 |
 | spine cells | planned 13,000, corrected to 19,400 | 19,392 after synthesis | f03 |
-| setup WNS at SS, placed tile | 0 at sign-off, -47 ps at placement | +6.8 ps, TNS 0 | r03 |
-| setup WNS at SS, placed top | 0 at sign-off, -47 ps at placement | +65.5 ps, TNS 0 | r04 |
-| tile utilization | 52% routed | 47.3% placed, 53.1% routed | r03, r06 |
-| channels | at most 10 um | 3.996 um | r04 |
-| SLVT share | at most 25% | tile 0.5% after repair on the tree, top 0.0% placed | r05, r04 |
-| insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | tile 165 to 254 ps, skew 58 ps at SS (routed, extracted); top not built | r06 |
-| static IR drop | 0.5% tile, 2.0% top, 2.5% flat | not measured | open |
-| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, f02 |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 | f04, f02 |
+| tile setup and hold at sign-off | 0 | setup +6.35 ps (SS), hold +2.70 ps (FF) | r09 |
+| tile utilization | 52% routed | 52.02% with taps (51.52% without) | r09, open |
+| channels | at most 10 um | 3.996 um | r10 floorplan |
+| SLVT share | at most 25% | tile 0.7% | r09 |
+| tile insertion delay, skew | 590 ps, 100 ps | 230 to 331 ps, 63 ps at SS (flow's extraction); sign-off 276 ps mean, 59 ps | r09 |
+| static IR drop, tile | 0.5% | 0.486% on VDD (3.4 mV) at 28.9 mW | r09 |
+| static IR drop, top and flat | 2.0% top, 2.5% per instance | not measured | open |
+| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, r09 |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 | f04, r09 |
 
 ## Layout of the repository
 
@@ -62,22 +68,39 @@ estimates.
 ## Building
 
 Tools: Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Python 3 with
-pytest, and the sign-off command `signoff`, which is required. The ASAP7 kit is
-used as installed, and no file of it is kept here.
+OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), KLayout, Python 3
+with pytest (and numpy for the IR maps), ImageMagick for the pictures, and the
+sign-off command `signoff`, which is required. The ASAP7 kit is used as
+installed, and no file of it is kept here.
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
 - `make model`: the reference model's tests;
 - `make xprop`: a four-state Icarus run in which no control output may be
   unknown after reset;
-- `make bench`: `signoff run --only lock,design,bench,mutants` at both levels;
-- `make flow-ci`: the tile through placement with its checks and views, and
-  the top's synthesis;
+- `make bench`: `signoff run --only lock,design,bench,coverage,mutants` at both
+  levels;
+- `make flow-ci`: the tile through placement with its floorplan, scan and
+  constraint checks (each shown failing on its bad input), its views, and the
+  top's synthesis;
 - `make early`: `signoff run --early` at both levels.
 
+`make signoff` runs outside CI. It builds both levels from synthesis to GDS
+(`make -C flow all`: the tile, its hold ECO and views, then the top), runs
+`signoff` at both levels, and the project's own checks of the results:
+
+| target | check |
+|---|---|
+| `make scan-tile`, `scan-top`, `scan-bad-input` | traces every scan chain of a final netlist, writes the chain list, and flushes a stream through every chain in Verilator |
+| `make flat-timing`, `flat-bad-input` | times the top flat with all eight tiles in OpenSTA, both modes at SS and FF |
+| `make ir-map`, `ir-map-bad-input` | draws each tile instance's drop map from the two levels' sign-off drop and holds it to 2.5% |
+| `make -C flow tile-figures`, `top-figures`, `figures-bad-input` | utilization, SLVT share and channel widths |
+| `make -C flow tile-clock-report`, `tile-clock-bad-input` | insertion delay and skew at every corner |
+
 `make sim TEST=mixed` runs one bench run locally. The flow writes to `build/`,
-which is best made a link to a cache folder outside the checkout.
+which is best made a link to a cache folder outside the checkout. The
+sign-off configurations take the tile's results folder from a variable, so
+`signoff run signoff/vcn_tile.toml -D results=PATH` judges a kept build.
 
 ## Closed and open
 
@@ -87,22 +110,27 @@ Closed:
   (`doc/`);
 - reference model with its tests, which reproduces the plan's throughput by
   depth and found the power-virus sequence (214 switch flips per cycle);
-- full RTL at `STAGE_DEPTH` 4, and a testbench of eight runs written from the
-  specification, passing at both levels under `signoff`, with coverage and
-  mutants within the bars;
+- full RTL at `STAGE_DEPTH` 4, frozen at commit 0883505, and a testbench of
+  eight runs written from the specification, passing at both levels under
+  `signoff`, with coverage and mutants within the bars;
 - a four-state reset check with no unknown control output after reset;
-- constraints for both modes at both levels, and both levels through detailed
-  placement at the real clock with setup met at SS.
+- constraints for both modes at both levels;
+- the tile: routed, with a hold ECO, SIGNOFF PASS (r09), its views written one
+  corner a session from the routed tile, its scan chains traced and flushed
+  (eight chains of 580 flops), insertion and skew within limits at every
+  corner.
 
 Open, each listed in `signoff/pending`:
 
-- clock trees, routing, GDS, the hand-off views and every layout, timing and
-  deck check of sign-off;
+- the top's routing, GDS and every check of its sign-off (run r10 in
+  progress);
+- the tile's utilization, 52.02% against 52% after three sizings;
 - the nine-cycle forward bound, which conflicts with the throughput target
   (the plan, section Forward latency);
-- the flat per-instance IR map, insertion delay and skew, and the scan flush
-  simulation;
-- the RTL is not frozen yet.
+- the top's insertion and skew through the tile views, the top's scan flush,
+  flat timing on the routed top, and the IR maps; the flat IR run of the
+  plan's Power grid section is not built, and the IR map script sums the two
+  levels' own analyses instead.
 
 Known weaknesses:
 
@@ -112,9 +140,20 @@ Known weaknesses:
   events and is not reached by any run.
 - The bench's power-virus flip count comes from its own settings model, not
   from the design, which shows no settings at its ports.
-- Hold at the fast corner is +0.2 ps in the placed tile with ideal clocks, and
-  the top's scan inputs miss hold by 10 ps until hold repair after the clock
-  tree.
+- The tile's hold margin is 2.70 ps at FF after the ECO. Flat timing on a
+  development top found hold inside a tile within 0.1 ps of the tile alone,
+  but it has not run on the routed top.
+- The flat timing script joins the SPEF of nets that cross a tile's edge by its
+  own reader, because `read_spef -path` leaves their far side without wire,
+  and it holds the clock gates' test enable at 0 in shift mode, since OpenSTA
+  passes no clock through a gate whose SE is 1. Both have run on development
+  inputs only.
+- The top sign-off's drop file has one node per tile instance, so the IR map's
+  top share is one figure per instance and rail, and drop along a tile's M6
+  between the top's M7 landings falls in neither level's analysis.
+- The scan flush runs in two-state Verilator with zero delay: X and shift hold
+  are left to the trace and to timing analysis.
 - `scripts/check_xprop.py` rewrites two array assignments of
   `rtl/vcn_settings.sv` into loops in a scratch copy, because Icarus 13 cannot
-  read them.
+  read them. The four-state bench repeats some handshake shapes of the main
+  testbench, and the two scan-swap scripts of the tile and the top overlap.
