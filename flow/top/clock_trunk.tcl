@@ -16,7 +16,6 @@ set block $trunk_block
 set micron [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set trunk_site [expr {round(0.054 * $micron)}]
-set row_height [expr {round(0.27 * $micron)}]
 
 set clock_net [$block findNet clk]
 if {$clock_net eq "NULL"} {
@@ -43,9 +42,21 @@ if {[llength $tile_pins] != 8} {
 }
 set tile_pins [lsort -integer -index 1 $tile_pins]
 
-# The trunk's buffers stand two rows above the tiles, fixed, because the tree
-# builder moved the spine's tap to the middle of its registers otherwise
-set trunk_y [expr {$tile_top + 2 * $row_height}]
+# The trunk's buffers stand in the second row of the clock strip, above the
+# tiles' row halo, fixed, because the tree builder moved the spine's tap to the
+# middle of its registers otherwise. Placed two rows above the tiles, inside
+# the halo, they had no rails and the final report's grid check failed.
+set strip_rows {}
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y >= $tile_top} {
+    lappend strip_rows $row_y
+  }
+}
+if {[llength $strip_rows] < 2} {
+  utl::error FLW 979 "No rows above the tiles for the clock trunk"
+}
+set trunk_y [lindex [lsort -integer -unique $strip_rows] 1]
 set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 
 proc trunk_buffer {name x} {
