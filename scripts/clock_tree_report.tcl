@@ -2,6 +2,7 @@
 set stage $::env(CLOCK_STAGE)
 set insertion_limit $::env(INSERTION_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
+set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "clk"}]
 set corners {slow typical fast}
 
 proc finish {failures lines} {
@@ -61,6 +62,31 @@ if {[file exists $spef]} {
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
+# MACRO INSERTION
+# A tile's registers sit behind its clock pin by the insertion that its view
+# gives for each corner, from the shortest to the longest clock tree path. The
+# views are read here, because with several corners loaded OpenSTA gives
+# every corner the slow view's internal latency.
+set macro_insertion {}
+foreach corner $corners {
+  set variable TILE_[string toupper $corner]_LIB
+  if {![info exists ::env($variable)]} continue
+  if {[catch {
+    set handle [open $::env($variable)]
+    set text [read $handle]
+    close $handle
+  } message]} {
+    finish [list "cannot read the $corner tile view: $message"] {}
+  }
+  foreach {kind side} {min_clock_tree_path min max_clock_tree_path max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      finish [list "the $corner tile view has no $kind"] {}
+    }
+    dict set macro_insertion $corner $side $value
+  }
+}
+
 # ARRIVALS
 # Rising clk arrivals in ps, early and late, for each corner at one pin
 proc arrivals {pin} {
@@ -70,7 +96,8 @@ proc arrivals {pin} {
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} continue
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+      if {$clock ne $::clock_name} continue
       dict set found $corner $side [expr {[$path arrival] * 1e12}]
     }
     $paths finish
@@ -78,20 +105,20 @@ proc arrivals {pin} {
   return $found
 }
 
-set source [arrivals [sta::get_port_pin [get_ports clk]]]
-set flops [all_registers -edge_triggered -clock_pins]
+set source [arrivals [sta::get_port_pin [get_ports $clock_name]]]
+set flops [all_registers -edge_triggered -clock_pins -clock $clock_name]
 if {![llength $flops]} {
-  finish [list "$stage has no flops on clk"] {}
+  finish [list "$stage has no flops on $clock_name"] {}
 }
 
 # INSERTION AND SKEW BY CORNER
 # Insertion counts from the clk pin, so the driving cell that the SDC sets on
 # it is left out. Skew is the wider of the early and the late spread.
 set failures {}
-set lines [list "$stage, [llength $flops] flops, $parasitics"]
+set lines [list "$stage, $clock_name, [llength $flops] clock pins, $parasitics"]
 foreach corner $corners {
   if {![dict exists $source $corner min] || ![dict exists $source $corner max]} {
-    lappend failures "$corner: no clock arrival at the clk pin"
+    lappend failures "$corner: no clock arrival at the $clock_name pin"
     continue
   }
   set first_early {1e9 {}}
@@ -108,13 +135,29 @@ foreach corner $corners {
     set name [get_full_name $pin]
     set early [expr {[dict get $times $corner min] - [dict get $source $corner min]}]
     set late [expr {[dict get $times $corner max] - [dict get $source $corner max]}]
-    if {$early < [lindex $first_early 0]} { set first_early [list $early $name] }
-    if {$early > [lindex $last_early 0]} { set last_early [list $early $name] }
-    if {$late < [lindex $first_late 0]} { set first_late [list $late $name] }
-    if {$late > [lindex $last_late 0]} { set last_late [list $late $name] }
+    set sinks [list [list $early $late $name]]
+    # A tile stands for its earliest and its latest register
+    if {[[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+      if {![dict exists $macro_insertion $corner]} {
+        lappend failures "$corner: no tile view for the macro pin $name"
+        continue
+      }
+      set sinks {}
+      foreach side {min max} {
+        set inside [dict get $macro_insertion $corner $side]
+        lappend sinks [list [expr {$early + $inside}] [expr {$late + $inside}] "$name ($side tile register)"]
+      }
+    }
+    foreach sink $sinks {
+      lassign $sink early late name
+      if {$early < [lindex $first_early 0]} { set first_early [list $early $name] }
+      if {$early > [lindex $last_early 0]} { set last_early [list $early $name] }
+      if {$late < [lindex $first_late 0]} { set first_late [list $late $name] }
+      if {$late > [lindex $last_late 0]} { set last_late [list $late $name] }
+    }
   }
   if {$missing} {
-    lappend failures "$corner: $missing flops have no propagated clk arrival"
+    lappend failures "$corner: $missing flops have no propagated $clock_name arrival"
     continue
   }
 

@@ -60,6 +60,27 @@ top-route: top-global-route
 	test -s $(TOP_BUILD)/results/6_final.gds
 	test -s $(TOP_BUILD)/results/6_final.v
 
+# CLOCK TREE LIMITS
+# Insertion from each clock pin to every register, the tiles' through their
+# views, and skew, at every corner.
+CLOCK_STAGE ?= 6_final
+CLOCK_LIMITS ?= clk:590 axi_clk:700
+CLOCK_TAG ?=
+
+.PHONY: top-clock-report top-clock-bad-input
+top-clock-report:
+	for entry in $(CLOCK_LIMITS); do \
+	  clock=$${entry%%:*}; result=$(TOP_BUILD)/reports/clock_tree_$(CLOCK_STAGE)_$$clock$(CLOCK_TAG).txt; rm -f $$result; \
+	  $(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_$$clock \
+	    CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_NAME=$$clock INSERTION_LIMIT=$${entry##*:} SKEW_LIMIT=100 CLOCK_RESULT=$$result; \
+	  cat $$result; grep -q '^PASSED' $$result || exit 1; \
+	done
+
+# The report must fail on a limit below the measured tree
+top-clock-bad-input:
+	! $(MAKE) top-clock-report CLOCK_LIMITS=clk:100 CLOCK_TAG=_bad
+	grep -q '^FAILED.*insertion' $(TOP_BUILD)/reports/clock_tree_$(CLOCK_STAGE)_clk_bad.txt
+
 top-report:
 	$(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=top_report
 	QT_QPA_PLATFORM=offscreen klayout -z -r $(REPO_DIR)/flow/layout_image.py \

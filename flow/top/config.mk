@@ -12,6 +12,7 @@ TILE_VIEWS ?= $(REPO_DIR)/build/flow/vcn_tile/views
 export TILE_LEF = $(TILE_VIEWS)/vcn_tile.lef
 export TILE_SLOW_LIB = $(TILE_VIEWS)/vcn_tile_slow.lib
 export TILE_FAST_LIB = $(TILE_VIEWS)/vcn_tile_fast.lib
+export TILE_TYPICAL_LIB = $(TILE_VIEWS)/vcn_tile_typical.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 
@@ -36,6 +37,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 
 # FLOORPLAN
 # floorplan.mk is written by floorplan.py from the tile's LEF.
