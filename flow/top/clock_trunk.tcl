@@ -42,19 +42,22 @@ if {[llength $tile_pins] != 8} {
 }
 set tile_pins [lsort -integer -index 1 $tile_pins]
 
-# The trunk's buffers stand in the second row of the clock strip, above the
-# tiles' row halo, fixed, because the tree builder moved the spine's tap to the
-# middle of its registers otherwise. Placed two rows above the tiles, inside
-# the halo, they had no rails and the final report's grid check failed.
+# The trunk's buffers stand in the second full-width row of the clock strip,
+# above the tiles' row halo, fixed, because the tree builder moved the spine's
+# tap to the middle of its registers otherwise. Placed two rows above the
+# tiles, inside the halo, where rows exist only over the spine, ten of them had
+# no rails and the final report's grid check failed.
+set west [lindex $tile_pins 0 1]
+set east [lindex $tile_pins end 1]
 set strip_rows {}
 foreach row [$block getRows] {
-  set row_y [lindex [$row getOrigin] 1]
-  if {$row_y >= $tile_top} {
-    lappend strip_rows $row_y
+  set box [$row getBBox]
+  if {[$box yMin] >= $tile_top && [$box xMin] <= $west && [$box xMax] >= $east} {
+    lappend strip_rows [$box yMin]
   }
 }
 if {[llength $strip_rows] < 2} {
-  utl::error FLW 979 "No rows above the tiles for the clock trunk"
+  utl::error FLW 979 "No full-width rows above the tiles for the clock trunk"
 }
 set trunk_y [lindex [lsort -integer -unique $strip_rows] 1]
 set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]

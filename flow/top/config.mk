@@ -14,6 +14,8 @@ export TILE_SLOW_LIB = $(TILE_VIEWS)/vcn_tile_slow.lib
 export TILE_FAST_LIB = $(TILE_VIEWS)/vcn_tile_fast.lib
 export TILE_TYPICAL_LIB = $(TILE_VIEWS)/vcn_tile_typical.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
+TILE_GDS ?= $(REPO_DIR)/build/flow/vcn_tile/results/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 
 # SYNTHESIS
