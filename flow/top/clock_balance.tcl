@@ -117,7 +117,7 @@ proc shortfall {pins clock} {
 # suggests and at most eight, since the first one also drives the longest
 # wire. The timing is then updated for each further buffer that is still
 # needed.
-foreach {root clock pins} [list clk_spine clk $spine_pins axi_clk axi_clk $axi_pins] {
+foreach {root clock pins} [list clk_spine_out clk $spine_pins axi_clk axi_clk $axi_pins] {
   set index 0
   set net $root
   set late [shortfall $pins $clock]

@@ -71,9 +71,11 @@ proc trunk_buffer {name x} {
   return $inst
 }
 
+# A net is named after its driver with _out, because Yosys refuses a netlist
+# in which a cell and a net share a name.
 proc trunk_net {name driver loads} {
   global trunk_block
-  set net [odb::dbNet_create $trunk_block $name]
+  set net [odb::dbNet_create $trunk_block ${name}_out]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   foreach load $loads {
@@ -132,4 +134,4 @@ utl::info FLW 982 "Clock trunk to [llength $tile_pins] tile pins, [llength $spin
 # The builder makes trees for the spine's tap and for axi_clk only, and leaves
 # the trunk as it stands.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets {clk_spine axi_clk}]
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets {clk_spine_out axi_clk}]
