@@ -107,6 +107,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0
      - 4,068
      - r09_tile_final.rst
+   * - r10
+     - 2d3c3b0
+     - vcn
+     - detailed route, GDS, whole sign-off: SIGNOFF FAIL
+     - +33.5 (flat)
+     - 0
+     - -99.8 (FF -69.8)
+     - 0
+     - 0
+     - 2,741 (top cells)
+     - r10_top_route.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written

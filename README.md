@@ -13,20 +13,26 @@ with the shared control (`vcn_ctrl`) in a spine in the middle.
 
 *Routed tile `vcn_tile`, 78.192 x 105.03 um, north edge up (run r09, commit fee19f5).*
 
-![Placed top level](runs/vcn_top_place.png)
+![Routed top level](runs/vcn_top_route.png)
 
-*Placed top level, west to east `u_tile3` to `u_tile0`, the spine, `u_tile4` to
-`u_tile7` (run r04, commit d2de40d, before the tile was re-sized).*
+*Routed top level, 715.716 x 115.29 um, west to east `u_tile3` to `u_tile0`, the
+spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r10,
+commit 2d3c3b0).*
 
 ## Status
 
 The tile is routed and signed off: `signoff run signoff/vcn_tile.toml` reads
 SIGNOFF PASS on run r09 (commit fee19f5 with the ECO, figures recorded in
 `runs/signoff.csv` at commit 453149f). Its utilization is 0.02 points over the
-52% target and is listed as a miss. The top is being taken through its clock
-trunk and routing on the routed tile's views (run r10); its sign-off, flat
-timing and IR maps are open. Each figure names its run, and the runs and their
-commits are listed in the run table in `runs/`.
+52% target and is listed as a miss. The top is routed with no router marker
+and has a GDS (run r10, commit 2d3c3b0), and its first whole sign-off reads
+SIGNOFF FAIL. Its misses are listed in `signoff/pending`: the clock trunk's
+buffers stood in the tiles' row halo without rails and its nets shared their
+buffers' names (both fixed in the flow, not yet rerun), `axi_clk` arrives
+about 100 ps after `clk` once extracted and breaks hold on the AXI chain's
+scan input and the AXI reset's removal, and the top's data ports have no port
+buffers. Flat timing of r10 gives setup +33.5 ps at SS. Each figure names its
+run, and the runs and their commits are listed in the run table in `runs/`.
 
 RTL freeze: the RTL is frozen at commit 0883505, the last commit that changed
 `rtl/`. From then on CI runs coverage with the bench and mutants at both
@@ -40,10 +46,14 @@ failing test, named in its commit.
 | tile cells (`STAGE_DEPTH` 4) | planned 23,000 | 22,320 after synthesis, 28,405 routed | r01, r09 |
 | spine cells | planned 13,000, corrected to 19,400 | 19,392 after synthesis | f03 |
 | tile setup and hold at sign-off | 0 | setup +6.35 ps (SS), hold +2.70 ps (FF) | r09 |
+| top setup and hold at sign-off | 0 | hold -99.8 ps (SS, AXI chain scan input), setup met | r10, open |
+| flat timing | 0 | setup +33.5 ps (SS), hold -100.8 ps (SS), lane results into tiles -5.4 ps (FF) | r10, open |
 | tile utilization | 52% routed | 52.02% with taps (51.52% without) | r09, open |
-| channels | at most 10 um | 3.996 um | r10 floorplan |
-| SLVT share | at most 25% | tile 0.7% | r09 |
+| channels | at most 10 um | 3.996 um | r10 |
+| SLVT share | at most 25% | tile 0.7%, top 0.6% | r09, r10 |
 | tile insertion delay, skew | 590 ps, 100 ps | 230 to 331 ps, 63 ps at SS (flow's extraction); sign-off 276 ps mean, 59 ps | r09 |
+| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 349 to 446 ps, 79 ps; `axi_clk` 477 to 541 ps, 2 ps (SS, through the tile views) | r10 |
+| die, cores | | top die 715.716 x 115.29 um, core 713.556 x 113.13 um, 18.2% of the area outside the tiles used; tile die 78.192 x 105.03 um, core 76.032 x 102.87 um | r10, r09 |
 | static IR drop, tile | 0.5% | 0.486% on VDD (3.4 mV) at 28.9 mW | r09 |
 | static IR drop, top and flat | 2.0% top, 2.5% per instance | not measured | open |
 | RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, r09 |
@@ -122,14 +132,16 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- the top's routing, GDS and every check of its sign-off (run r10 in
-  progress);
+- the top's sign-off (r10, SIGNOFF FAIL): the trunk in the row halo and its
+  net names (fixed, rerun r11 not finished), hold and removal on the AXI
+  domain with `axi_clk` 100 ps late after extraction, and no port buffers on
+  the top's data ports;
 - the tile's utilization, 52.02% against 52% after three sizings;
 - the nine-cycle forward bound, which conflicts with the throughput target
   (the plan, section Forward latency);
-- the top's insertion and skew through the tile views, the top's scan flush,
-  flat timing on the routed top, and the IR maps; the flat IR run of the
-  plan's Power grid section is not built, and the IR map script sums the two
+- the top's scan flush (the chain trace passes), the IR maps of the tile
+  instances, which need the top's drop files, and the flat IR run of the
+  plan's Power grid section, which is not built; the IR map script sums the two
   levels' own analyses instead.
 
 Known weaknesses:
