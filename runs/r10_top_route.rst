@@ -32,15 +32,17 @@ limits, but ``axi_clk`` now arrives about 100 ps after ``clk`` at SS. The
 balance was made on estimated wires, and extraction shortened the trunk's long
 wires far more than the short ones of the 20 buffers on ``axi_clk``'s root.
 
-Sign-off's misses, by cause:
+Sign-off read SIGNOFF FAIL with 16 checks passed, among them routing (0
+router violations), DRC (0 violations), clocks, constraints, exceptions,
+macros, levels and goals, and setup +20.4 ps. Its misses, by cause:
 
 - Trunk placed in the tiles' row halo: ten trunk buffers had no rails and no
   tap (placement taps, grid connected VDD and VSS, lvs opens, 8 trunk nets
   without parasitics), fixed in commit 2d3c3b0.
 - Trunk nets named as their buffers: Yosys and Verilator refused the netlist,
-  so equivalence, the RTL match, structure, gate-level simulation and the
-  project's scan flush of the top could not run, fixed in commit listed in the
-  run table (nets end in ``_out``).
+  so equivalence, the RTL match, structure, crossings, gate-level simulation,
+  power and IR and the project's scan flush of the top could not run; the
+  nets end in ``_out`` since the commit after 2d3c3b0.
 - ``axi_clk`` late after extraction: hold from ``scan_in[71]`` into the AXI
   chain, -99.8 ps at SS and -69.8 ps at FF (33 and 311 endpoints), removal of
   ``u_core_axi_sync`` in shift mode (-209 ps at SS), and output hold from
@@ -52,5 +54,10 @@ The chain trace of the routed top passes (72 chains, the tiles' 580 flops each,
 the spine's 404 and 405, the AXI chain 54). A corrected top, r11 (trunk in a
 full-width row, nets renamed), was started from r10's placement and had not
 finished when the session's results were recorded. Not run on r10: the IR
-maps of the tile instances, which need the top's drop files, and the flat
-timing to completion.
+maps of the tile instances, which need the top's drop files.
+
+Flat timing of r10 (``make flat-timing``) failed on the hold rows above and on
+the 8 trunk nets' partial parasitics; setup is +33.5 ps at SS, the broadcast
+into the far tiles +81.5 ps (``u_tile3``) and +95.3 ps (``u_tile7``), and lane
+results into ``u_tile4`` miss hold by 5.4 ps at FF, where the tile views gave
++2 to +10 ps.

@@ -26,7 +26,9 @@ SIGNOFF PASS on run r09 (commit fee19f5 with the ECO, figures recorded in
 `runs/signoff.csv` at commit 453149f). Its utilization is 0.02 points over the
 52% target and is listed as a miss. The top is routed with no router marker
 and has a GDS (run r10, commit 2d3c3b0), and its first whole sign-off reads
-SIGNOFF FAIL. Its misses are listed in `signoff/pending`: the clock trunk's
+SIGNOFF FAIL: 16 checks pass, among them routing (0 violations), DRC (0),
+clocks, constraints, exceptions, macros and levels, with setup +20.4 ps. Its
+misses are listed in `signoff/pending`: the clock trunk's
 buffers stood in the tiles' row halo without rails and its nets shared their
 buffers' names (both fixed in the flow, not yet rerun), `axi_clk` arrives
 about 100 ps after `clk` once extracted and breaks hold on the AXI chain's
@@ -133,9 +135,10 @@ Closed:
 Open, each listed in `signoff/pending`:
 
 - the top's sign-off (r10, SIGNOFF FAIL): the trunk in the row halo and its
-  net names (fixed, rerun r11 not finished), hold and removal on the AXI
-  domain with `axi_clk` 100 ps late after extraction, and no port buffers on
-  the top's data ports;
+  net names (fixed, rerun r11 not finished), which also kept equivalence, the
+  RTL match, structure, crossings, gate-level simulation, power and IR from
+  running; hold and removal on the AXI domain with `axi_clk` 100 ps late after
+  extraction; and no port buffers on the top's data ports;
 - the tile's utilization, 52.02% against 52% after three sizings;
 - the nine-cycle forward bound, which conflicts with the throughput target
   (the plan, section Forward latency);
@@ -165,6 +168,9 @@ Known weaknesses:
   between the top's M7 landings falls in neither level's analysis.
 - The scan flush runs in two-state Verilator with zero delay: X and shift hold
   are left to the trace and to timing analysis.
+- `scripts/scan_netlist.tcl` and `scripts/flat_dev_inputs.tcl` both write a
+  netlist from a database, and the two levels' flow configurations repeat
+  their repair margins.
 - `scripts/check_xprop.py` rewrites two array assignments of
   `rtl/vcn_settings.sv` into loops in a scratch copy, because Icarus 13 cannot
   read them. The four-state bench repeats some handshake shapes of the main
