@@ -42,7 +42,7 @@ macros, levels and goals, and setup +20.4 ps. Its misses, by cause:
 - Trunk nets named as their buffers: Yosys and Verilator refused the netlist,
   so equivalence, the RTL match, structure, crossings, gate-level simulation,
   power and IR and the project's scan flush of the top could not run; the
-  nets end in ``_out`` since the commit after 2d3c3b0.
+  nets end in ``_out`` since commit e2658ef.
 - ``axi_clk`` late after extraction: hold from ``scan_in[71]`` into the AXI
   chain, -99.8 ps at SS and -69.8 ps at FF (33 and 311 endpoints), removal of
   ``u_core_axi_sync`` in shift mode (-209 ps at SS), and output hold from
