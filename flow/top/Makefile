@@ -70,7 +70,7 @@ CLOCK_TAG ?=
 .PHONY: top-clock-report top-clock-bad-input
 top-clock-report:
 	for entry in $(CLOCK_LIMITS); do \
-	  clock=$${entry%%:*}; result=$(TOP_BUILD)/reports/clock_tree_$(CLOCK_STAGE)_$$clock$(CLOCK_TAG).txt; rm -f $$result; \
+	  clock=$${entry%%:*}; result=$(TOP_BUILD)/reports/clock_tree_$(CLOCK_STAGE)_$${clock}$(CLOCK_TAG).txt; rm -f $$result; \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE)_$$clock \
 	    CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_NAME=$$clock INSERTION_LIMIT=$${entry##*:} SKEW_LIMIT=100 CLOCK_RESULT=$$result; \
 	  cat $$result; grep -q '^PASSED' $$result || exit 1; \
