@@ -67,23 +67,13 @@ sta::worst_slack_cmd max
 # gives for each corner, from the shortest to the longest clock tree path. The
 # views are read here, because with several corners loaded OpenSTA gives
 # every corner the slow view's internal latency.
+source [file join [file dirname [file normalize [info script]]] clock_tree_paths.tcl]
 set macro_insertion {}
 foreach corner $corners {
   set variable TILE_[string toupper $corner]_LIB
   if {![info exists ::env($variable)]} continue
-  if {[catch {
-    set handle [open $::env($variable)]
-    set text [read $handle]
-    close $handle
-  } message]} {
-    finish [list "cannot read the $corner tile view: $message"] {}
-  }
-  foreach {kind side} {min_clock_tree_path min max_clock_tree_path max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      finish [list "the $corner tile view has no $kind"] {}
-    }
-    dict set macro_insertion $corner $side $value
+  if {[catch {dict set macro_insertion $corner [view_clock_tree_paths $::env($variable)]} message]} {
+    finish [list "the $corner tile view: $message"] {}
   }
 }
 

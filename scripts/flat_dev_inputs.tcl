@@ -5,18 +5,8 @@ foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(FLAT_DB)
-
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
-    }
-    if {!$signals} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
+source [file join [file dirname [file normalize [info script]]] physical_masters.tcl]
+write_verilog -remove_cells [physical_masters] $::env(FLAT_NETLIST)
 
 source $::env(FLAT_PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -16,21 +16,14 @@ estimate_parasitics -placement
 
 # The tile's insertion at each corner, midway between its shortest and
 # longest clock tree path for a rising edge
-proc tile_insertion {view} {
-  set handle [open $view]
-  set text [read $handle]
-  close $handle
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      utl::error FLW 985 "$view has no $kind"
-    }
-    lappend values $value
+source [file join [file dirname [file normalize [info script]]] .. .. scripts clock_tree_paths.tcl]
+set insertion {}
+foreach {corner view} [list slow $::env(TILE_SLOW_LIB) fast $::env(TILE_FAST_LIB)] {
+  if {[catch {view_clock_tree_paths $view} paths]} {
+    utl::error FLW 985 $paths
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  dict set insertion $corner [expr {([dict get $paths min] + [dict get $paths max]) / 2.0}]
 }
-set insertion [dict create slow [tile_insertion $::env(TILE_SLOW_LIB)] fast [tile_insertion $::env(TILE_FAST_LIB)]]
 
 # Mean rising arrival of some clock pins in ps at each corner, from the
 # sign-off helper that the SDC sources
