@@ -107,6 +107,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0
      - 4,068
      - r09_tile_final.rst
+   * - r10d
+     - 1974141
+     - vcn
+     - development top on the r06 tile's views: detailed route, final report stopped (PSM-0069, trunk without rails)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - r10_top_route.rst
    * - r10
      - 2d3c3b0
      - vcn
@@ -124,7 +135,8 @@ clocks and placement-estimated parasitics, and the top's rest on views written
 from the placed tile, so they are estimates. The figures of r06 and r07 are the
 flow's extraction read for each corner, and r09's are sign-off's. Areas from
 r06 on include taps. Run r08 was stopped in detailed routing and gave no
-figures (see r09).
+figures (see r09). Run r11, the top with both trunk fixes (commit e2658ef),
+had not finished when these records were written.
 
 Function runs under the sign-off command, at commit 0883505 (RTL):
 
