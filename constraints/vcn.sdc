@@ -91,8 +91,14 @@ set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 # SCAN PORTS
 # No functional data passes the scan ports, but they keep half a period each
 # way so that no endpoint is left unconstrained.
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+# Chain 71 holds the AXI-domain flops, so its two ports count from axi_clk.
+set scan_inputs [get_ports {scan_en test_mode scan_in*} -filter {name != scan_in[71]}]
+set scan_outputs [get_ports scan_out* -filter {name != scan_out[71]}]
 set_input_delay {*}$core -max 468 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 468 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 468 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$axi -max 468 [get_ports {scan_in[71]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[71]}]
+set_output_delay {*}$axi -max 468 [get_ports {scan_out[71]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[71]}]

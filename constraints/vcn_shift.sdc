@@ -17,6 +17,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the resets come straight from the ports, past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift mode: the tester holds both resets released over a whole shift
+# sequence, so neither is timed here. Their assertion and release are timed in
+# the functional mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports axi_rst_n]
+
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -25,17 +31,18 @@ source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 set tester_axi [at_mean_arrival scan_axi_clk]
 
-# AXI4-LITE AND ITS RESET
-set axi_inputs [get_ports {s_axi_* axi_rst_n} -filter "direction == input"]
-set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+# AXI4-LITE, ITS RESET AND ITS SCAN CHAIN
+# Chain 71 holds the AXI-domain flops.
+set axi_inputs [get_ports {s_axi_* axi_rst_n scan_in[71]} -filter "direction == input"]
+set axi_outputs [get_ports {s_axi_* scan_out[71]} -filter "direction == output"]
 set_input_delay {*}$tester_axi -max 4000 $axi_inputs
 set_input_delay {*}$tester_axi -min 0 $axi_inputs
 set_output_delay {*}$tester_axi -max 4000 $axi_outputs
 set_output_delay {*}$tester_axi -min 0 $axi_outputs
 
 # EVERY OTHER PORT
-set other_inputs [get_ports {iss0_* iss1_* ret_* lane_* rst_n scan_en test_mode scan_in*} -filter "direction == input"]
-set other_outputs [get_ports {iss0_* iss1_* ret_* lane_* scan_out*} -filter "direction == output"]
+set other_inputs [get_ports {iss0_* iss1_* ret_* lane_* rst_n scan_en test_mode scan_in*} -filter {direction == input && name != scan_in[71]}]
+set other_outputs [get_ports {iss0_* iss1_* ret_* lane_* scan_out*} -filter {direction == output && name != scan_out[71]}]
 set_input_delay {*}$tester -max 4000 $other_inputs
 set_input_delay {*}$tester -min 0 $other_inputs
 set_output_delay {*}$tester -max 4000 $other_outputs

@@ -614,10 +614,14 @@ total wire. An order with the distance-16 pairs adjacent would make stages 4 to
 Top
 ~~~
 
-The die is 715.716 x 115.29 um: two end margins of 3.996 um, eight tiles of
-78.192 um, eight channels of 3.996 um and a spine of 50.22 um. The height is a
-2.16 um strip on the south edge, the tile, and an 8 um clock strip on the north
-edge, rounded up to whole rows. The spine is sized from its synthesis (2,336
+The die is 714.312 x 118.53 um: two end margins of 3.996 um, eight tiles of
+78.192 um, eight channels of 3.996 um and a spine of 48.816 um. The height is a
+5.4 um strip on the south edge, the tile, and an 8 um clock strip on the north
+edge, rounded up to whole rows. The south strip holds the core margin, the
+tiles' 2 um row halo and eight rows for the lane ports' buffers. The north strip
+holds the clock trunk and the register-file ports' buffers. Each data port
+gets one BUFx2 between its pin and its tile pin, which the tile's port budgets
+allow for. The spine is sized from its synthesis (2,336
 um2 and 2,884 flops) with the scan swap, 16% growth and a 52% target, over the
 full core height.
 
@@ -640,24 +644,24 @@ full core height.
      - 250.560
      - MY
    * - spine fence
-     - 332.748 to 382.968
+     - 332.748 to 381.564
      -
    * - ``u_tile4``
-     - 386.964
+     - 385.560
      - R0
    * - ``u_tile5``
-     - 469.152
+     - 467.748
      - R0
    * - ``u_tile6``
-     - 551.340
+     - 549.936
      - R0
    * - ``u_tile7``
-     - 633.528
+     - 632.124
      - R0
 
-Every tile sits at y = 2.16 um, and the mirrored tiles are moved 0.018 um onto
+Every tile sits at y = 5.4 um, and the mirrored tiles are moved 0.018 um onto
 the track grid. Each data pin of the top lies straight over or under the tile
-pin that carries its bit, on the same layer, and each broadcast link faces its
+pin that carries its bit, on the same layer, with its buffer between the two, and each broadcast link faces its
 neighbour at equal height across a 3.996 um channel. The 28 bumps lie on the
 50 um grid, and sign-off gets 140 source points on the M9 straps under them.
 

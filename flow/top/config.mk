@@ -55,9 +55,10 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # PLACEMENT
-# Port buffers are left out, because every data port meets its tile pin
-# straight across the edge strip and a buffer there would serve no function.
-export DONT_BUFFER_PORTS = 1
+# Every port gets a BUFx2 in the strip between it and its tile pin, which the
+# tile's port budgets allow for (30 ps of buffer and wire).
+export DONT_BUFFER_PORTS = 0
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/io_constraints.tcl

@@ -18,12 +18,15 @@ EAST_TILES = ["u_tile4", "u_tile5", "u_tile6", "u_tile7"]
 CHANNEL_SITES = 74                              # about 4 um between neighbours
 END_SITES = 74                                  # die edge to the outer tiles
 
-# The north strip carries the top clock trunk over every tile. The south strip
-# is the core margin and four more rows, which the 2 um row halo of the tiles
-# clears, so it holds no cells. Each lane pin of the top meets its tile pin
-# straight across it.
+# The north strip carries the top clock trunk over every tile and the port
+# buffers of the register-file pins. The south strip holds the lane pins' port
+# buffers in eight rows beyond the tiles' 2 um row halo. About 770 BUFx2 meet
+# each tile edge, a third of those rows over the tile's width, and the rest is
+# left for hold buffers.
 CLOCK_STRIP = 8.0
-SOUTH_STRIP = CORE_MARGIN + 4 * ROW_HEIGHT
+ROW_HALO = 2.0
+PORT_BUFFER_ROWS = 8
+SOUTH_STRIP = CORE_MARGIN + math.ceil(ROW_HALO / ROW_HEIGHT) * ROW_HEIGHT + PORT_BUFFER_ROWS * ROW_HEIGHT
 
 # SPINE
 # Synthesis of the top: 2,336 um2 of shared logic with 2,884 DFFHQNx1.

@@ -22,10 +22,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # TOP MESH
 # M7 runs over every tile and lands on its M6 pins. M8 carries each pad's
 # current sideways to the next pad column of its rail, 100 um away, so it gets
-# 1.6 um straps, just below the width at which the deck wants two cuts, at the
-# 1.0 um spacing of wide straps.
+# the deck's widest straps (2 um) at the 1.0 um spacing of wide straps.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.856 -pitch 4.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.5
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 
 # M9 only under the pads, each column on its own rail. pdngen takes the
 # offset of a strap to its centre line.
