@@ -614,8 +614,12 @@ total wire. An order with the distance-16 pairs adjacent would make stages 4 to
 Top
 ~~~
 
-The die is 714.312 x 118.53 um: two end margins of 3.996 um, eight tiles of
-78.192 um, eight channels of 3.996 um and a spine of 48.816 um. The height is a
+The die is 750.06 x 118.53 um: two end margins of 21.87 um, eight tiles of
+78.192 um, eight channels of 3.996 um and a spine of 48.816 um. The width is
+rounded up to a whole number of 50 um bump cells, which the end margins take,
+so that the outer pad columns (VDD at x = 25 and 725 um) stand over the end
+tiles. At 714 um the last cell held no pad, and the east tile drew VDD from a
+column 90 um from the die edge. The height is a
 5.4 um strip on the south edge, the tile, and an 8 um clock strip on the north
 edge, rounded up to whole rows. The south strip holds the core margin, the
 tiles' 2 um row halo and eight rows for the lane ports' buffers. The north strip
@@ -632,38 +636,38 @@ full core height.
      - x of lower left (um)
      - orientation
    * - ``u_tile3``
-     - 3.996
+     - 21.870
      - MY
    * - ``u_tile2``
-     - 86.184
+     - 104.058
      - MY
    * - ``u_tile1``
-     - 168.372
+     - 186.246
      - MY
    * - ``u_tile0``
-     - 250.560
+     - 268.434
      - MY
    * - spine fence
-     - 332.748 to 381.564
+     - 350.622 to 399.438
      -
    * - ``u_tile4``
-     - 385.560
+     - 403.434
      - R0
    * - ``u_tile5``
-     - 467.748
+     - 485.622
      - R0
    * - ``u_tile6``
-     - 549.936
+     - 567.810
      - R0
    * - ``u_tile7``
-     - 632.124
+     - 649.998
      - R0
 
 Every tile sits at y = 5.4 um, and the mirrored tiles are moved 0.018 um onto
 the track grid. Each data pin of the top lies straight over or under the tile
 pin that carries its bit, on the same layer, with its buffer between the two, and each broadcast link faces its
-neighbour at equal height across a 3.996 um channel. The 28 bumps lie on the
-50 um grid, and sign-off gets 140 source points on the M9 straps under them.
+neighbour at equal height across a 3.996 um channel. The 30 bumps lie on the
+50 um grid, and sign-off gets 150 source points on the M9 straps under them.
 
 Budgets
 -------

@@ -10,7 +10,7 @@
 # tiles' registers (clock_balance.tcl).
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
-global trunk_block trunk_master trunk_site trunk_y
+global trunk_block trunk_master trunk_site trunk_y row_taps
 set trunk_block [ord::get_db_block]
 set block $trunk_block
 set micron [$block getDbUnitsPerMicron]
@@ -62,11 +62,29 @@ if {[llength $strip_rows] < 2} {
 set trunk_y [lindex [lsort -integer -unique $strip_rows] 1]
 set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 
+# A buffer that would cover a tap cell of its row moves east past the tap.
+set row_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match TAP* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == $trunk_y} {
+    lappend row_taps [list [$box xMin] [$box xMax]]
+  }
+}
+
 proc trunk_buffer {name x} {
-  global trunk_block trunk_master trunk_site trunk_y
+  global trunk_block trunk_master trunk_site trunk_y row_taps
   set inst [odb::dbInst_create $trunk_block $trunk_master $name]
-  set x [expr {$x - [$trunk_master getWidth] / 2}]
-  $inst setLocation [expr {$x - $x % $trunk_site}] $trunk_y
+  set width [$trunk_master getWidth]
+  set x [expr {$x - $width / 2}]
+  set x [expr {$x - $x % $trunk_site}]
+  foreach tap [lsort -integer -index 0 $row_taps] {
+    lassign $tap tap_x1 tap_x2
+    if {$x < $tap_x2 && $x + $width > $tap_x1} {
+      set x [expr {$tap_x2 + ($trunk_site - $tap_x2 % $trunk_site) % $trunk_site}]
+    }
+  }
+  $inst setLocation $x $trunk_y
   $inst setPlacementStatus FIRM
   return $inst
 }

@@ -16,7 +16,7 @@ CORE_MARGIN = 4 * ROW_HEIGHT                    # die edge to core
 WEST_TILES = ["u_tile3", "u_tile2", "u_tile1", "u_tile0"]
 EAST_TILES = ["u_tile4", "u_tile5", "u_tile6", "u_tile7"]
 CHANNEL_SITES = 74                              # about 4 um between neighbours
-END_SITES = 74                                  # die edge to the outer tiles
+END_SITES = 74                                  # least die edge to the outer tiles
 
 # The north strip carries the top clock trunk over every tile and the port
 # buffers of the register-file pins. The south strip holds the lane pins' port
@@ -76,6 +76,14 @@ class Floorplan:
         core_height = self.die_height() - 2 * CORE_MARGIN
         spine_width = SPINE_SCAN_AREA * GROWTH / SPINE_UTILIZATION / core_height
         self.spine_width = math.ceil(spine_width / SITE_WIDTH) * SITE_WIDTH
+
+        # The die is a whole number of bump cells wide, so that the outer pad
+        # columns stand over the end tiles. At 714 um the last cell held no pad,
+        # and the east tile drew its VDD from a column 90 um from the die edge
+        # (3.19% in the flat run). The two end margins take up the difference.
+        least = self.die_width()
+        width = math.ceil(least / BUMP_PITCH) * BUMP_PITCH
+        self.end += math.ceil((width - least) / 2 / SITE_WIDTH) * SITE_WIDTH
 
     def die_height(self):
         height = SOUTH_STRIP + self.tile_height + CLOCK_STRIP
