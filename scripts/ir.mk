@@ -50,3 +50,61 @@ ir-map-bad-input:
 
 	! $(call ir_map,$(TILE_IR),$(IR_BAD)/empty,$(IR_BAD)/empty_out,$(IR_LIMIT_PCT))
 	grep -q '^FAILED: cannot run: cannot read .*VDD.voltage.csv' $(IR_BAD)/empty_out/ir_map.txt
+
+# FLAT IR RUN
+# Copies every tile's cells and supply grid into the top and solves both rails
+# in one openroad session, fed from the bump points, then holds the worst
+# drop of every tile copy to the limit. Everything is written under
+# build/ir_flat. The run needs about 5 GB and 6 minutes, and the address
+# space is capped so that a runaway solve stops on its own.
+IR_FLAT_TOP_DB ?= build/flow/vcn/results/6_final.odb
+IR_FLAT_TILE_DB ?= build/flow/vcn_tile/results/6_final.odb
+IR_FLAT_TOP_POWER ?= build/signoff/vcn/power/instances.tsv
+IR_FLAT_TILE_POWER ?= build/signoff/vcn_tile/power/instances.tsv
+IR_FLAT_SOURCES ?= signoff/vcn_power.toml
+IR_FLAT_MASTER ?= vcn_tile
+IR_FLAT_THREADS ?= 4
+IR_FLAT_MEMORY_KB ?= 16000000
+IR_FLAT_OUT ?= build/ir_flat
+
+.PHONY: ir-flat ir-flat-bad-input
+
+# $(1) run folder, $(2) output folder, $(3) limit in %
+ir_flat_map = $(IR_PYTHON) scripts/ir_flat_map.py --run $(1) --log $(1)/openroad.log --out $(2) --limit-pct $(3)
+
+# The session's status file decides in the map step, so a crash, a missing
+# tool or a stop on a bad input still ends in a FAILED line there.
+ir-flat:
+	mkdir -p $(IR_FLAT_OUT)
+	rm -f $(IR_FLAT_OUT)/flat_run.txt $(IR_FLAT_OUT)/VDD.voltage.csv $(IR_FLAT_OUT)/VSS.voltage.csv
+	( ulimit -v $(IR_FLAT_MEMORY_KB); IR_FLAT_OUT=$(IR_FLAT_OUT) IR_FLAT_MASTER=$(IR_FLAT_MASTER) \
+	  IR_FLAT_SUPPLY=$(IR_SUPPLY) IR_FLAT_TOP_DB=$(IR_FLAT_TOP_DB) IR_FLAT_TILE_DB=$(IR_FLAT_TILE_DB) \
+	  IR_FLAT_TOP_POWER=$(IR_FLAT_TOP_POWER) IR_FLAT_TILE_POWER=$(IR_FLAT_TILE_POWER) \
+	  IR_FLAT_SOURCES=$(IR_FLAT_SOURCES) openroad -no_splash -no_init -threads $(IR_FLAT_THREADS) \
+	  -exit scripts/ir_flat.tcl ) > $(IR_FLAT_OUT)/openroad.log 2>&1 || true
+	$(call ir_flat_map,$(IR_FLAT_OUT),$(IR_FLAT_OUT),$(IR_LIMIT_PCT))
+
+# BAD INPUT
+# Each case must fail with its own message: a limit below the result of the
+# last ir-flat run, a tile power file with one row cut short by
+# tests/cases/ir_flat_short_row.sed, and a top power file that is not there.
+# The last two stop before the databases are read.
+IR_FLAT_BAD := $(IR_FLAT_OUT)/bad
+IR_FLAT_BAD_RUN = $(MAKE) --no-print-directory ir-flat
+
+ir-flat-bad-input:
+	rm -rf $(IR_FLAT_BAD)
+	mkdir -p $(IR_FLAT_BAD)/short
+
+	! $(call ir_flat_map,$(IR_FLAT_OUT),$(IR_FLAT_BAD)/limit,0.1) > /dev/null
+	head -1 $(IR_FLAT_BAD)/limit/ir_flat.txt
+	grep -q '^FAILED: worst static drop .* limit 0.10%$$' $(IR_FLAT_BAD)/limit/ir_flat.txt
+
+	sed -f tests/cases/ir_flat_short_row.sed $(IR_FLAT_TILE_POWER) > $(IR_FLAT_BAD)/short/instances.tsv
+	! cmp -s $(IR_FLAT_TILE_POWER) $(IR_FLAT_BAD)/short/instances.tsv
+	! $(IR_FLAT_BAD_RUN) IR_FLAT_OUT=$(IR_FLAT_BAD)/short IR_FLAT_TILE_POWER=$(IR_FLAT_BAD)/short/instances.tsv
+	grep -q '^FAILED: cannot run: .*instances.tsv line [0-9]*: 5 fields where the header has 6$$' \
+	  $(IR_FLAT_BAD)/short/ir_flat.txt
+
+	! $(IR_FLAT_BAD_RUN) IR_FLAT_OUT=$(IR_FLAT_BAD)/missing IR_FLAT_TOP_POWER=$(IR_FLAT_BAD)/missing/instances.tsv
+	grep -q '^FAILED: cannot run: cannot read .*missing/instances.tsv$$' $(IR_FLAT_BAD)/missing/ir_flat.txt
