@@ -65,7 +65,8 @@ signoff: xprop
 	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) || status=1; \
 	$(MAKE) scan-tile scan-bad-input || status=1; \
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) || status=1; \
-	$(MAKE) scan-top flat-timing ir-map || status=1; \
+	$(MAKE) scan-top flat-timing ir-map ir-flat || status=1; \
+	$(MAKE) -C flow top-clock-report tile-figures top-figures || status=1; \
 	exit $$status
 
 clean:

@@ -129,14 +129,47 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0
      - 2,741 (top cells)
      - r10_top_route.rst
+   * - r11
+     - e2658ef
+     - vcn
+     - detailed route, GDS, sign-off without drc: 8 more checks pass
+     - +28.6
+     - 0
+     - -121.6 (shift removal)
+     - 0
+     - -
+     - 2,650 (top cells)
+     - r13_top_signoff.rst
+   * - r12
+     - cce08fd
+     - vcn
+     - port buffers; detailed route, GDS, sign-off in parts
+     - -3.2
+     - -4.8
+     - -0.9 (FF)
+     - 0
+     - 0
+     - 3,626 (top cells)
+     - r13_top_signoff.rst
+   * - r13
+     - 04b0242
+     - vcn
+     - die of whole bump cells; whole sign-off: SIGNOFF PASS
+     - +6.4
+     - 0
+     - +21.1 (FF +10.4)
+     - 0
+     - 0
+     - 3,881 (top cells)
+     - r13_top_signoff.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written
 from the placed tile, so they are estimates. The figures of r06 and r07 are the
 flow's extraction read for each corner, and r09's are sign-off's. Areas from
 r06 on include taps. Run r08 was stopped in detailed routing and gave no
-figures (see r09). Run r11, the top with both trunk fixes (commit e2658ef),
-had not finished when these records were written.
+figures (see r09). Figures of r10 to r13 are sign-off's; r11 and r12 were judged by parts of
+the run (``--only``).
 
 Function runs under the sign-off command, at commit 0883505 (RTL):
 

@@ -1,4 +1,24 @@
 name,figure,value
+vcn,bench_cycles,3271
+vcn,bench_max_forward_cycles,15
+vcn,bench_mixed_groups_per_cycle,0.934
+vcn,bench_power_window_end_ns,3023.6
+vcn,bench_power_window_start_ns,209.6
+vcn,bench_stress20_groups_per_cycle,0.792
+vcn,bench_switch_flips_per_cycle,214
+vcn,cell_area_um2,3880.54
+vcn,core_area_um2,87033.1
+vcn,die_area_um2,88904.6
+vcn,excepted_endpoints,2173
+vcn,exceptions,11
+vcn,hold_slack_ns,0.010358
+vcn,max_delays_ns,2.8125
+vcn,period_ns,0.9375
+vcn,power_mw,256.603
+vcn,setup_slack_ns,0.006387
+vcn,synth_cells,19392
+vcn,timed_endpoints,42901
+vcn,wire_length_um,217797
 vcn_tile,bench_cycles,3271
 vcn_tile,bench_max_forward_cycles,15
 vcn_tile,bench_mixed_groups_per_cycle,0.934

@@ -1,7 +1,7 @@
 # LIMITS AND INPUTS
 # Utilization of the standard-cell area (tiles, or the spine's rows at the
-# top), SLVT share of the cells and the width of every channel between
-# macros and from the end macros to the core's edges.
+# top), SLVT share of the cells, the width of every channel between
+# macros, and the end margins from the end macros to the core's edges.
 set database $::env(LAYOUT_DB)
 set result $::env(LAYOUT_RESULT)
 set utilization_limit $::env(UTILIZATION_LIMIT)
@@ -86,9 +86,10 @@ if {$share > $slvt_limit} {
 }
 
 # CHANNELS
-# Gaps in x between neighbouring macros and from the end macros to the core's
-# edges. The gap between the middle two of the row holds the spine and is
-# reported only.
+# Gaps in x between neighbouring macros, held to the limit. The gap between
+# the middle two of the row holds the spine, and the end margins from the end
+# macros to the core's edges are set by the bump grid, so those are reported
+# only and must not be negative.
 if {[llength $macros]} {
   set edges [list [list [$core xMin] [$core xMin] "core edge"]]
   foreach inst $macros {
@@ -104,6 +105,13 @@ if {[llength $macros]} {
     set width [expr {($right_start - $left_end) / $micron}]
     if {$index == $spine} {
       lappend lines [format "spine between %s and %s: %.3f um" $left $right $width]
+      continue
+    }
+    if {$left eq "core edge" || $right eq "core edge"} {
+      lappend lines [format "end margin %s to %s: %.3f um" $left $right $width]
+      if {$width < 0} {
+        lappend failures "$left overlaps $right"
+      }
       continue
     }
     lappend lines [format "channel %s to %s: %.3f um" $left $right $width]

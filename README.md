@@ -15,26 +15,22 @@ with the shared control (`vcn_ctrl`) in a spine in the middle.
 
 ![Routed top level](runs/vcn_top_route.png)
 
-*Routed top level, 715.716 x 115.29 um, west to east `u_tile3` to `u_tile0`, the
-spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r10,
-commit 2d3c3b0).*
+*Routed top level, 750.06 x 118.53 um, west to east `u_tile3` to `u_tile0`, the
+spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r13,
+commit 04b0242).*
 
 ## Status
 
-The tile is routed and signed off: `signoff run signoff/vcn_tile.toml` reads
-SIGNOFF PASS on run r09 (commit fee19f5 with the ECO, figures recorded in
-`runs/signoff.csv` at commit 453149f). Its utilization is 0.02 points over the
-52% target and is listed as a miss. The top is routed with no router marker
-and has a GDS (run r10, commit 2d3c3b0), and its first whole sign-off reads
-SIGNOFF FAIL: 16 checks pass, among them routing (0 violations), DRC (0),
-clocks, constraints, exceptions, macros and levels, with setup +20.4 ps. Its
-misses are listed in `signoff/pending`: the clock trunk's
-buffers stood in the tiles' row halo without rails and its nets shared their
-buffers' names (both fixed in the flow, not yet rerun), `axi_clk` arrives
-about 100 ps after `clk` once extracted and breaks hold on the AXI chain's
-scan input and the AXI reset's removal, and the top's data ports have no port
-buffers. Flat timing of r10 gives setup +33.5 ps at SS. Each figure names its
-run, and the runs and their commits are listed in the run table in `runs/`.
+Both levels are routed and signed off. `signoff run signoff/vcn_tile.toml`
+reads SIGNOFF PASS on run r09 (commit fee19f5 with the ECO, figures recorded
+at commit 453149f), and `signoff run signoff/vcn.toml` reads SIGNOFF PASS on
+run r13 (29 checks, flow of commit 04b0242, run at commit c3783eb, figures
+recorded in `runs/signoff.csv`). Three project targets stay open and are
+listed in `signoff/pending`: the tile's utilization is 0.02 points over 52%,
+flat timing finds hold 0.9 ps short on four lane result inputs at FF that
+sign-off on the tile views passes, and the nine-cycle forward bound conflicts
+with the throughput target. Each figure names its run, and the runs and their
+commits are listed in the run table in `runs/`.
 
 RTL freeze: the RTL is frozen at commit 0883505, the last commit that changed
 `rtl/`. From then on CI runs coverage with the bench and mutants at both
@@ -48,16 +44,17 @@ failing test, named in its commit.
 | tile cells (`STAGE_DEPTH` 4) | planned 23,000 | 22,320 after synthesis, 28,405 routed | r01, r09 |
 | spine cells | planned 13,000, corrected to 19,400 | 19,392 after synthesis | f03 |
 | tile setup and hold at sign-off | 0 | setup +6.35 ps (SS), hold +2.70 ps (FF) | r09 |
-| top setup and hold at sign-off | 0 | hold -99.8 ps (SS, AXI chain scan input), setup met | r10, open |
-| flat timing | 0 | setup +33.5 ps (SS), hold -100.8 ps (SS), lane results into tiles -5.4 ps (FF) | r10, open |
+| top setup and hold at sign-off | 0 | setup +6.4 ps (SS), hold +10.4 ps (FF) | r13 |
+| flat timing | 0 | setup +17.2 ps (SS), hold -0.9 ps (FF, 4 lane result inputs into `u_tile0`) | r13, open |
 | tile utilization | 52% routed | 52.02% with taps (51.52% without) | r09, open |
-| channels | at most 10 um | 3.996 um | r10 |
-| SLVT share | at most 25% | tile 0.7%, top 0.6% | r09, r10 |
+| channels | at most 10 um | 3.996 um (end margins 20.8 um) | r13 |
+| SLVT share | at most 25% | tile 0.7%, top 0.4% | r09, r13 |
 | tile insertion delay, skew | 590 ps, 100 ps | 230 to 331 ps, 63 ps at SS (flow's extraction); sign-off 276 ps mean, 59 ps | r09 |
-| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 349 to 446 ps, 79 ps; `axi_clk` 477 to 541 ps, 2 ps (SS, through the tile views) | r10 |
-| die, cores | | top die 715.716 x 115.29 um, core 713.556 x 113.13 um, 18.2% of the area outside the tiles used; tile die 78.192 x 105.03 um, core 76.032 x 102.87 um | r10, r09 |
+| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 419.8 to 541.6 ps, 95.2 ps; `axi_clk` 481.8 to 545.1 ps, 1.7 ps (SS, through the tile views) | r13 |
+| die, cores | | top die 750.06 x 118.53 um, core 747.9 x 116.37 um, 18.6% of the area outside the tiles used; tile die 78.192 x 105.03 um, core 76.032 x 102.87 um | r13, r09 |
 | static IR drop, tile | 0.5% | 0.486% on VDD (3.4 mV) at 28.9 mW | r09 |
-| static IR drop, top and flat | 2.0% top, 2.5% per instance | not measured | open |
+| static IR drop, top | 2.0% | VDD 1.72%, VSS 1.86% at 256.6 mW | r13 |
+| static IR drop, flat per instance | 2.5% | worst VSS 2.043% (`u_tile1`, `u_tile2`), VDD 1.951% (`u_tile0`), maps in `runs/ir/` | r13 |
 | RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, r09 |
 | mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 | f04, r09 |
 
@@ -105,9 +102,10 @@ The test command is `bash .ci/run`, which runs `make ci`:
 |---|---|
 | `make scan-tile`, `scan-top`, `scan-bad-input` | traces every scan chain of a final netlist, writes the chain list, and flushes a stream through every chain in Verilator |
 | `make flat-timing`, `flat-bad-input` | times the top flat with all eight tiles in OpenSTA, both modes at SS and FF |
-| `make ir-map`, `ir-map-bad-input` | draws each tile instance's drop map from the two levels' sign-off drop and holds it to 2.5% |
+| `make ir-flat`, `ir-flat-bad-input` | the flat IR run of the plan's Power grid section: every tile copy's cells and grid under the top mesh, located power-virus currents, each instance held to 2.5% and drawn |
+| `make ir-map`, `ir-map-bad-input` | adds the top's drop at each tile instance to the tile's own map and holds the sum to 2.5% |
 | `make -C flow tile-figures`, `top-figures`, `figures-bad-input` | utilization, SLVT share and channel widths |
-| `make -C flow tile-clock-report`, `tile-clock-bad-input` | insertion delay and skew at every corner |
+| `make -C flow tile-clock-report`, `top-clock-report`, `tile-clock-bad-input`, `top-clock-bad-input` | insertion delay and skew at every corner, the top's through the tile views |
 
 `make sim TEST=mixed` runs one bench run locally. The flow writes to `build/`,
 which is best made a link to a cache folder outside the checkout. The
@@ -130,22 +128,20 @@ Closed:
 - the tile: routed, with a hold ECO, SIGNOFF PASS (r09), its views written one
   corner a session from the routed tile, its scan chains traced and flushed
   (eight chains of 580 flops), insertion and skew within limits at every
-  corner.
+  corner;
+- the top: routed with port buffers on every port and its own clock trunk,
+  GDS merged with the tile's, SIGNOFF PASS (r13), its 72 scan chains traced
+  and flushed, insertion and skew within limits through the tile views, the
+  flat IR run within 2.5% on every instance and rail.
 
 Open, each listed in `signoff/pending`:
 
-- the top's sign-off (r10, SIGNOFF FAIL): the trunk in the row halo and its
-  net names (fixed, rerun r11 not finished), which also kept equivalence, the
-  RTL match, structure, crossings, gate-level simulation, power and IR from
-  running; hold and removal on the AXI domain with `axi_clk` 100 ps late after
-  extraction; and no port buffers on the top's data ports;
+- flat timing: hold -0.9 ps at FF on four lane result inputs into `u_tile0`,
+  where the tile views give +10.4 ps, because the flat run's port budgets
+  count from a tile register and the views' run from a spine register;
 - the tile's utilization, 52.02% against 52% after three sizings;
 - the nine-cycle forward bound, which conflicts with the throughput target
-  (the plan, section Forward latency);
-- the top's scan flush (the chain trace passes), the IR maps of the tile
-  instances, which need the top's drop files, and the flat IR run of the
-  plan's Power grid section, which is not built; the IR map script sums the two
-  levels' own analyses instead.
+  (the plan, section Forward latency).
 
 Known weaknesses:
 
@@ -155,17 +151,20 @@ Known weaknesses:
   events and is not reached by any run.
 - The bench's power-virus flip count comes from its own settings model, not
   from the design, which shows no settings at its ports.
-- The tile's hold margin is 2.70 ps at FF after the ECO. Flat timing on a
-  development top found hold inside a tile within 0.1 ps of the tile alone,
-  but it has not run on the routed top.
+- The tile's hold margin is 2.70 ps at FF after the ECO. Flat timing of the
+  routed top (r13) finds hold inside every tile copy equal to the tile alone.
 - The flat timing script joins the SPEF of nets that cross a tile's edge by its
   own reader, because `read_spef -path` leaves their far side without wire,
   and it holds the clock gates' test enable at 0 in shift mode, since OpenSTA
   passes no clock through a gate whose SE is 1. Both have run on development
   inputs only.
-- The top sign-off's drop file has one node per tile instance, so the IR map's
-  top share is one figure per instance and rail, and drop along a tile's M6
-  between the top's M7 landings falls in neither level's analysis.
+- The top sign-off's drop file has one node per tile instance, so `make
+  ir-map` takes one top figure per instance and rail. `make ir-flat` covers
+  the drop along a tile's M6 between the top's M7 landings, but it uses every
+  tile's cell powers from the one tile run, leaves out the package and the
+  decap, and is static only.
+- The top's `clk` skew is 95.2 ps at SS against 100 ps (r13), with the
+  west tiles latest.
 - The scan flush runs in two-state Verilator with zero delay: X and shift hold
   are left to the trace and to timing analysis.
 - `scripts/scan_netlist.tcl` and `scripts/flat_dev_inputs.tcl` both write a
