@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import os
 import sys
 
 import numpy
 
-from ir_map import LEVELS, RAILS, CannotRun, colour, drop_of, number, read_text, read_voltages
+from ir_map import (LEVELS, RAILS, CannotRun, aligned, draw_bins, drop_of, held_to_limit, map_layout, number,
+                    read_text, read_voltages, report, save_image)
 
 TOLERANCE_UM = 0.005
 TOP = "top"
@@ -120,13 +120,6 @@ def analyse(args, run):
 
 # REPORT
 
-def write_table(path, verdict, lines):
-    text = "\n".join([verdict] + lines) + "\n"
-    with open(path, "w") as handle:
-        handle.write(text)
-    sys.stdout.write(text)
-
-
 def table_lines(args, run, results):
     supply = run["supply"]
     limit_mv = supply * args.limit_pct * 10
@@ -152,20 +145,9 @@ def table_lines(args, run, results):
             f"{result['worst_pct']:.3f}", f"{result['x']:.3f}", f"{result['y']:.3f}",
             f"{result['tile_x']:.3f}" if "tile_x" in result else "-",
             f"{result['tile_y']:.3f}" if "tile_y" in result else "-", result["cell"]))
-    widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
-    lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
-
+    lines += aligned(rows)
     held = [result for result in results if result["instance"] != TOP]
-    over = [result for result in held if result["worst_pct"] > args.limit_pct]
-    if over:
-        lines.append("")
-        lines += [f"over the limit: {result['instance']} {result['rail']} {result['worst_mv']:.2f} mV "
-                  f"({result['worst_pct']:.3f}%)" for result in over]
-    worst = max(held, key=lambda result: result["worst_pct"])
-    word = "FAILED" if over else "PASSED"
-    verdict = (f"{word}: worst static drop {worst['worst_mv']:.2f} mV ({worst['worst_pct']:.3f}% of "
-               f"{supply:.3f} V) on {worst['rail']} in {worst['instance']}, limit {args.limit_pct:.2f}%")
-    return verdict, lines, not over
+    return held_to_limit(held, supply, args.limit_pct, lines)
 
 
 def write_csv(path, results):
@@ -185,34 +167,17 @@ def write_csv(path, results):
 
 def draw_tile(path, name, run, results, maps, scale_mv, limit_pct, bin_um):
     import klayout.db as db
-    import klayout.lay as lay
 
     low_x, low_y, high_x, high_y = run["tiles"][name]["box"]
     width = high_x - low_x
     height = high_y - low_y
     gap = 12.0
-    layout = db.Layout()
-    layout.dbu = 0.001
-    cell = layout.create_cell("ir_flat")
-    level_layers = [layout.layer(level, 0) for level in range(LEVELS)]
-    frame_layer = layout.layer(100, 0)
-    mark_layer = layout.layer(101, 0)
-    text_layer = layout.layer(102, 0)
+    layout, cell, level_layers, frame_layer, mark_layer, text_layer = map_layout("ir_flat")
 
     for panel, rail in enumerate(RAILS):
         shift = panel * (width + gap)
         x, y, drop = maps[(name, rail)]
-        columns = int(math.ceil(width / bin_um))
-        rows = int(math.ceil(height / bin_um))
-        column = numpy.clip(((x - low_x) / bin_um).astype(int), 0, columns - 1)
-        row = numpy.clip(((y - low_y) / bin_um).astype(int), 0, rows - 1)
-        grid = numpy.full(columns * rows, -1.0)
-        numpy.maximum.at(grid, row * columns + column, 1000 * drop)
-        for index in numpy.nonzero(grid >= 0)[0]:
-            level = min(LEVELS - 1, int(grid[index] / scale_mv * LEVELS))
-            box_x = shift + (index % columns) * bin_um
-            box_y = (index // columns) * bin_um
-            cell.shapes(level_layers[level]).insert(db.DBox(box_x, box_y, box_x + bin_um, box_y + bin_um))
+        draw_bins(cell, level_layers, x, y, drop, (low_x, low_y), (width, height), (shift, 0.0), bin_um, scale_mv)
         cell.shapes(frame_layer).insert(db.DBox(shift, 0, shift + width, height))
 
         result = next(item for item in results if item["instance"] == name and item["rail"] == rail)
@@ -236,34 +201,7 @@ def draw_tile(path, name, run, results, maps, scale_mv, limit_pct, bin_um):
         "white where no cell draws current",
         db.DTrans(0.0, -28.0)))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-color", "#000000")
-    view.set_config("default-text-size", "3")
-    view.set_config("drawing-workers", "1")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for level in range(LEVELS):
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{level}/0"
-        properties.fill_color = colour((level + 0.5) / LEVELS)
-        properties.frame_color = properties.fill_color
-        properties.dither_pattern = 0
-        view.insert_layer(view.end_layers(), properties)
-    for source, colour_value in (("100/0", 0x000000), ("101/0", 0xFFFFFF), ("102/0", 0x000000)):
-        properties = lay.LayerPropertiesNode()
-        properties.source = source
-        properties.fill_color = colour_value
-        properties.frame_color = colour_value
-        properties.dither_pattern = 1
-        properties.width = 2 if source == "101/0" else 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    frame = db.DBox(-3, -32, 2 * width + gap + 8, height + 10)
-    view.zoom_box(frame)
-    pixels = 720
-    view.save_image(path, pixels, int(pixels * frame.height() / frame.width()))
+    save_image(layout, path, db.DBox(-3, -32, 2 * width + gap + 8, height + 10), 720, 3)
 
 
 # MAIN
@@ -285,7 +223,7 @@ def main():
         if os.path.exists(stale):
             os.remove(stale)
 
-    try:
+    def work():
         run = read_run(os.path.join(args.run, "flat_run.txt"), args.log)
         results, maps = analyse(args, run)
         verdict, lines, passed = table_lines(args, run, results)
@@ -295,14 +233,9 @@ def main():
         for name in run["tiles"]:
             draw_tile(os.path.join(args.out, f"ir_flat_{name}.png"), name, run, results, maps, scale_mv,
                       args.limit_pct, args.bin_um)
-    except CannotRun as error:
-        write_table(table, f"FAILED: cannot run: {error}", [])
-        return 1
-    except Exception as error:
-        write_table(table, f"FAILED: cannot run: {type(error).__name__}: {error}", [])
-        raise
-    write_table(table, verdict, lines)
-    return 0 if passed else 1
+        return verdict, lines, passed
+
+    return report(table, work)
 
 
 if __name__ == "__main__":

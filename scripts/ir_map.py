@@ -380,10 +380,18 @@ def table_lines(args, supply, notes, results):
             str(result["nodes"]), "{:.2f}-{:.2f}".format(*result["top_range_mv"]),
             f"{result['tile_x']:.3f}", f"{result['tile_y']:.3f}", f"{result['top_x']:.3f}", f"{result['top_y']:.3f}",
             result["cell"]))
-    widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
-    lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
+    lines += aligned(rows)
+    return held_to_limit(results, supply, args.limit_pct, lines)
 
-    over = [result for result in results if result["worst_pct"] > args.limit_pct]
+
+def aligned(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    return ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
+
+
+# The verdict, with the results over the limit appended to the table
+def held_to_limit(results, supply, limit_pct, lines):
+    over = [result for result in results if result["worst_pct"] > limit_pct]
     if over:
         lines.append("")
         lines += [f"over the limit: {result['instance']} {result['rail']} {result['worst_mv']:.2f} mV "
@@ -391,7 +399,7 @@ def table_lines(args, supply, notes, results):
     worst = max(results, key=lambda result: result["worst_pct"])
     word = "FAILED" if over else "PASSED"
     verdict = (f"{word}: worst static drop {worst['worst_mv']:.2f} mV ({worst['worst_pct']:.3f}% of "
-               f"{supply:.3f} V) on {worst['rail']} in {worst['instance']}, limit {args.limit_pct:.2f}%")
+               f"{supply:.3f} V) on {worst['rail']} in {worst['instance']}, limit {limit_pct:.2f}%")
     return verdict, lines, not over
 
 
@@ -423,32 +431,16 @@ def add_text_chunk(path, note):
 
 def draw_rail(path, rail, supply, limit_pct, results, maps, placements, size, die, note, bin_um):
     import klayout.db as db
-    import klayout.lay as lay
 
     scale_mv = max(supply * limit_pct * 10, max(result["worst_mv"] for result in results if result["rail"] == rail))
-    layout = db.Layout()
-    layout.dbu = 0.001
-    cell = layout.create_cell("ir_map")
-    level_layers = [layout.layer(level, 0) for level in range(LEVELS)]
-    frame_layer = layout.layer(100, 0)
-    mark_layer = layout.layer(101, 0)
-    text_layer = layout.layer(102, 0)
+    layout, cell, level_layers, frame_layer, mark_layer, text_layer = map_layout("ir_map")
 
     # Drop maps, binned in each instance's own frame
     for name, placement in placements.items():
         cell_x, cell_y, total = maps[(name, rail)]
         origin_x, origin_y = placed_box(placement, size)[:2]
-        columns = int(math.ceil(size[0] / bin_um))
-        rows = int(math.ceil(size[1] / bin_um))
-        column = numpy.clip(((cell_x - origin_x) / bin_um).astype(int), 0, columns - 1)
-        row = numpy.clip(((cell_y - origin_y) / bin_um).astype(int), 0, rows - 1)
-        grid = numpy.full(columns * rows, -1.0)
-        numpy.maximum.at(grid, row * columns + column, 1000 * total)
-        for index in numpy.nonzero(grid >= 0)[0]:
-            level = min(LEVELS - 1, int(grid[index] / scale_mv * LEVELS))
-            x = origin_x + (index % columns) * bin_um
-            y = origin_y + (index // columns) * bin_um
-            cell.shapes(level_layers[level]).insert(db.DBox(x, y, x + bin_um, y + bin_um))
+        draw_bins(cell, level_layers, cell_x, cell_y, total, (origin_x, origin_y), size, (origin_x, origin_y),
+                  bin_um, scale_mv)
         cell.shapes(frame_layer).insert(db.DBox(origin_x, origin_y, origin_x + size[0], origin_y + size[1]))
 
         result = next(item for item in results if item["instance"] == name and item["rail"] == rail)
@@ -475,11 +467,47 @@ def draw_rail(path, rail, supply, limit_pct, results, maps, placements, size, di
         f"{rail} static drop in mV, top + tile, limit {supply * limit_pct * 10:.2f} mV ({limit_pct:.2f}%)",
         db.DTrans(die[0] + LEVELS * bar_width + 12, bar_y)))
 
+    save_image(layout, path, db.DBox(die[0] - 4, die[1] - 30, die[2] + 4, die[3] + 20), 1800, 4)
+    add_text_chunk(path, note)
+
+
+# The worst drop in V of the points in each bin_um square of a box of size
+# whose lower left is origin, drawn with that corner at at
+def draw_bins(cell, level_layers, x, y, drop, origin, size, at, bin_um, scale_mv):
+    import klayout.db as db
+
+    columns = int(math.ceil(size[0] / bin_um))
+    rows = int(math.ceil(size[1] / bin_um))
+    column = numpy.clip(((x - origin[0]) / bin_um).astype(int), 0, columns - 1)
+    row = numpy.clip(((y - origin[1]) / bin_um).astype(int), 0, rows - 1)
+    grid = numpy.full(columns * rows, -1.0)
+    numpy.maximum.at(grid, row * columns + column, 1000 * drop)
+    for index in numpy.nonzero(grid >= 0)[0]:
+        level = min(LEVELS - 1, int(grid[index] / scale_mv * LEVELS))
+        box_x = at[0] + (index % columns) * bin_um
+        box_y = at[1] + (index // columns) * bin_um
+        cell.shapes(level_layers[level]).insert(db.DBox(box_x, box_y, box_x + bin_um, box_y + bin_um))
+
+
+# Drop levels on layers 0 to LEVELS - 1, frames, marks and labels on 100 to 102
+def map_layout(name):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell(name)
+    level_layers = [layout.layer(level, 0) for level in range(LEVELS)]
+    return layout, cell, level_layers, layout.layer(100, 0), layout.layer(101, 0), layout.layer(102, 0)
+
+
+def save_image(layout, path, frame, pixels, text_size):
+    import klayout.lay as lay
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-color", "#000000")
-    view.set_config("default-text-size", "4")
+    view.set_config("default-text-size", str(text_size))
     view.set_config("drawing-workers", "1")
     view.show_layout(layout, False)
     view.clear_layers()
@@ -490,18 +518,17 @@ def draw_rail(path, rail, supply, limit_pct, results, maps, placements, size, di
         properties.frame_color = properties.fill_color
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    for source, colour_value, dither in (("100/0", 0x000000, 1), ("101/0", 0xFFFFFF, 1), ("102/0", 0x000000, 1)):
+    for source, colour_value in (("100/0", 0x000000), ("101/0", 0xFFFFFF), ("102/0", 0x000000)):
         properties = lay.LayerPropertiesNode()
         properties.source = source
         properties.fill_color = colour_value
         properties.frame_color = colour_value
-        properties.dither_pattern = dither
+        properties.dither_pattern = 1
         properties.width = 2 if source == "101/0" else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_box(db.DBox(die[0] - 4, die[1] - 30, die[2] + 4, die[3] + 20))
-    view.save_image(path, 1800, int(1800 * (die[3] - die[1] + 50) / (die[2] - die[0] + 8)))
-    add_text_chunk(path, note)
+    view.zoom_box(frame)
+    view.save_image(path, pixels, int(pixels * frame.height() / frame.width()))
 
 
 # MAIN
@@ -528,13 +555,22 @@ def main():
         if os.path.exists(picture):
             os.remove(picture)
 
-    try:
+    def work():
         supply, notes, results, maps, placements, size, die = analyse(args)
         verdict, lines, passed = table_lines(args, supply, notes, results)
         note = f"{args.tile_ir} and {args.top_ir}"
         for rail in RAILS:
             draw_rail(os.path.join(args.out, f"ir_map_{rail}.png"), rail, supply, args.limit_pct, results, maps,
                       placements, size, die, note, args.bin_um)
+        return verdict, lines, passed
+
+    return report(table, work)
+
+
+# Any failure of work() is a FAILED line in the table, never a pass or a silence
+def report(table, work):
+    try:
+        verdict, lines, passed = work()
     except CannotRun as error:
         write_table(table, f"FAILED: cannot run: {error}", [])
         return 1
