@@ -165,6 +165,9 @@ Known weaknesses:
   decap, and is static only.
 - The top's `clk` skew is 95.2 ps at SS against 100 ps (r13), with the
   west tiles latest.
+- The layout figures hold only the channels between tiles to 10 um. The end
+  margins (20.8 um in r13), which the bump grid sets, are reported without a
+  limit and fail only if negative.
 - The scan flush runs in two-state Verilator with zero delay: X and shift hold
   are left to the trace and to timing analysis.
 - `scripts/scan_netlist.tcl` and `scripts/flat_dev_inputs.tcl` both write a
