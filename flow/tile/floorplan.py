@@ -18,11 +18,13 @@ TRACKS = {                                      # layer: (offset, pitch, width)
 # First synthesis of the tile: 2,994 um2 with 4,640 DFFHQNx1. The swap to
 # SDFHx1 adds 0.0729 um2 a flop. Routed tiles grew 19 and 21% from the scan
 # netlist, taps, clock tree and 2,200 to 2,850 hold buffers included, and
-# landed at 53.1 and 52.3%, so we size for 22%.
+# landed at 53.1 and 52.3%. Sized for 22%, the tile of run r09 grew 22.1% and
+# landed at 52.02% in 381 rows, so we size for 22.5%, which gives one more
+# pair of rows (383).
 SYNTH_AREA = 2994.0
 FLOPS = 4640
 SCAN_AREA = SYNTH_AREA + FLOPS * (0.3645 - 0.2916)
-GROWTH = 1.22
+GROWTH = 1.225
 ROUTED_UTILIZATION = 0.52
 
 # The width is set by the 24 signal pins of each element column on the north
