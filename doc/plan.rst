@@ -371,16 +371,59 @@ Forward latency
 
 The requirement bounds a group's time in the forward network to nine cycles,
 with its mask's settings path included. Without holds the time is seven
-cycles, and a staging conflict adds exactly the cycles it holds the path. A
-conflict that lasts more than two cycles therefore breaks the bound in
-wall-clock cycles. Meeting it in wall-clock cycles would need the banks'
-entries reserved at acceptance, which makes the reuse loop about ten cycles
-long. No depth from 2 to 6 can feed that loop at 0.9 groups per cycle, so the
-two requirements conflict. We keep the requirement's wording and the 0.9
-figure, and list the bound as an open item while the mixed run's longest
-time (``FIGURE max_forward_cycles``) exceeds nine. The testbench asserts that
-every group is written seven cycles after acceptance plus the cycles it was
-held.
+cycles, and a staging conflict adds exactly the cycles it holds the path, so a
+conflict longer than two cycles breaks the bound in wall-clock cycles. The
+mixed run's longest time (``FIGURE max_forward_cycles``) is 22 cycles in the
+reference model at depth 4, worst of eight seeds.
+
+Meeting the bound needs staging entries reserved at acceptance, so that a
+group that cannot get its entries waits at the issue port. We modelled a
+credit count per position and a registered issue ready decided from it (run
+r14). The F1 group and the group transferring in the deciding cycle have no
+position set yet, so each counts as one entry at every position. A credit
+used by a group accepted in cycle ``a`` can admit another group in ``a + 10``
+at the earliest. Every group then takes seven cycles, but throughput falls
+short.
+
+.. list-table:: Forward rules in the reference model, eight seeds (run r14)
+   :header-rows: 1
+
+   * - rule
+     - depth
+     - mixed, mean (lowest seed)
+     - stress20, mean
+     - longest forward time
+   * - write grant at F7 (design)
+     - 4
+     - 0.9373 (0.9306)
+     - 0.7775
+     - 22
+   * - credits, round robin
+     - 4
+     - 0.4819 (0.4796)
+     - 0.4079
+     - 7
+   * - credits, start where credits are free
+     - 4
+     - 0.4821 (0.4795)
+     - 0.4083
+     - 7
+   * - credits, start where credits are free
+     - 6
+     - 0.7227 (0.7188)
+     - 0.6027
+     - 7
+
+A mixed group uses half the positions on average, so 0.9 groups per cycle
+keeps about 4.5 credits of every position in the ten-cycle loop, and the
+ready must keep up to three more free for the groups whose counts it cannot
+know. No depth from 2 to 6 provides both. Choosing the start where credits
+are free does not help, because the admitted group may be dense. We keep the
+requirement's wording and the 0.9 figure, and list the bound as an open item
+with its best figures: 7 cycles at 0.7227 groups per cycle at depth 6, or
+0.9373 groups per cycle at 22 cycles with the write grant. The testbench
+asserts that every group is written seven cycles after acceptance plus the
+cycles it was held.
 
 Workloads
 ---------

@@ -17,25 +17,53 @@ VECTOR_FILE = ROOT / "tests" / "cases" / "settings_vectors.hex"
 
 # THROUGHPUT BY DEPTH
 def one_run(case):
-    name, depth, seed, groups, warmup, return_latency = case
-    model = CycleModel(depth, Workload(name, seed), return_latency=return_latency)
+    name, depth, seed, groups, warmup, return_latency, slots, rotation = case
+    model = CycleModel(depth, Workload(name, seed), return_latency=return_latency,
+                       slots=slots, rotation=rotation)
     return case, model.run(groups, warmup=warmup)
 
 
+WORKLOADS = (("mixed", "Mixed-sparsity run"), ("stress20", "Information run stress20"))
+
+
+def per_seed_table(args, results, depth):
+    print(f"Per seed at depth {depth}: groups per cycle and longest forward time (cycles)")
+    print(f"{'seed':>5} {'mixed':>7} {'max_fwd':>7} {'stress20':>8} {'max_fwd':>7}")
+    columns = {name: [result for case, result in results if case[0] == name and case[1] == depth]
+               for name, _ in WORKLOADS}
+    for seed in range(args.seeds):
+        mixed, stress = columns["mixed"][seed], columns["stress20"][seed]
+        print(f"{seed + 1:>5} {mixed['groups_per_cycle']:7.4f} {mixed['max_forward_cycles']:>7} "
+              f"{stress['groups_per_cycle']:8.4f} {stress['max_forward_cycles']:>7}")
+    for label, pick in (("mean", statistics.mean), ("min", min)):
+        mixed = [run["groups_per_cycle"] for run in columns["mixed"]]
+        stress = [run["groups_per_cycle"] for run in columns["stress20"]]
+        print(f"{label:>5} {pick(mixed):7.4f} {'':>7} {pick(stress):8.4f}")
+    worst = [max(run["max_forward_cycles"] for run in columns[name]) for name, _ in WORKLOADS]
+    print(f"{'max':>5} {'':>7} {worst[0]:>7} {'':>8} {worst[1]:>7}")
+    print()
+
+
 def throughput(args):
-    cases = [(name, depth, seed, args.groups, args.warmup, args.return_latency)
-             for name in ("mixed", "stress20")
+    cases = [(name, depth, seed, args.groups, args.warmup, args.return_latency,
+              args.slots, args.rotation)
+             for name, _ in WORKLOADS
              for depth in args.depths
              for seed in range(1, args.seeds + 1)]
     started = time.time()
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(one_run, cases)
 
-    for name, title in (("mixed", "Mixed-sparsity run"), ("stress20", "Information run stress20")):
+    # slots reserved at acceptance never hold the network, so the lost cycles are issue waits
+    stalls, stall_label = "hold_cycles", "held %"
+    if args.slots == "acceptance":
+        stalls, stall_label = "slot_wait_cycles", "wait %"
+    print(f"Slots {args.slots}, rotation {args.rotation}")
+    for name, title in WORKLOADS:
         print(f"{title}: {args.groups} groups after {args.warmup} of warm-up, "
               f"seeds 1 to {args.seeds}, return latency {args.return_latency} cycles")
         print(f"{'depth':>5} {'mean':>7} {'min':>7} {'max':>7} {'stdev':>7} "
-              f"{'max_fwd':>7} {'held %':>7} {'fifo %':>7} {'fifo max':>8}")
+              f"{'max_fwd':>7} {stall_label:>7} {'fifo %':>7} {'fifo max':>8}")
         for depth in args.depths:
             runs = [result for case, result in results if case[0] == name and case[1] == depth]
             figures = [run["groups_per_cycle"] for run in runs]
@@ -43,10 +71,13 @@ def throughput(args):
             print(f"{depth:>5} {statistics.mean(figures):7.4f} {min(figures):7.4f} "
                   f"{max(figures):7.4f} {statistics.stdev(figures):7.4f} "
                   f"{max(run['max_forward_cycles'] for run in runs):>7} "
-                  f"{100 * sum(run['hold_cycles'] for run in runs) / cycles:7.2f} "
+                  f"{100 * sum(run[stalls] for run in runs) / cycles:7.2f} "
                   f"{100 * sum(run['fifo_full_cycles'] for run in runs) / cycles:7.2f} "
                   f"{max(run['max_fifo'] for run in runs):>8}")
         print()
+    if args.per_seed:
+        for depth in args.depths:
+            per_seed_table(args, results, depth)
     print(f"{len(cases)} runs in {time.time() - started:.0f} s")
 
 
@@ -161,6 +192,10 @@ def main():
     table.add_argument("--warmup", type=int, default=200)
     table.add_argument("--return-latency", type=int, default=4)
     table.add_argument("--jobs", type=int, default=4)
+    table.add_argument("--slots", choices=["grant", "acceptance"], default="grant")
+    table.add_argument("--rotation", choices=["round_robin", "packed", "free_credits"],
+                       default="round_robin")
+    table.add_argument("--per-seed", action="store_true")
     power = commands.add_parser("virus")
     power.add_argument("--search", action="store_true")
     power.add_argument("--write", action="store_true")
@@ -170,6 +205,8 @@ def main():
     args = parser.parse_args()
 
     if args.command == "throughput":
+        if args.rotation == "free_credits" and args.slots != "acceptance":
+            parser.error("--rotation free_credits needs --slots acceptance")
         throughput(args)
     elif args.command == "virus":
         virus_report(args)

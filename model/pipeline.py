@@ -105,13 +105,18 @@ class CycleModel:
     """Forward pipeline, write grant, staging banks, lanes, tag FIFO and return path."""
 
     def __init__(self, depth, workload, return_latency=4, fifo_entries=32,
-                 rotation="round_robin", arbitration="round_robin"):
+                 rotation="round_robin", arbitration="round_robin", slots="grant"):
+        if slots not in ("grant", "acceptance"):
+            raise ValueError(f"unknown slot rule {slots}")
+        if rotation == "free_credits" and slots != "acceptance":
+            raise ValueError("rotation free_credits needs slots reserved at acceptance")
         self.depth = depth
         self.workload = workload
         self.return_latency = return_latency
         self.fifo_entries = fifo_entries
         self.rotation = rotation
         self.arbitration = arbitration
+        self.slots = slots
 
         self.cycle = 0
         self.stages = [None] * FORWARD_STAGES
@@ -125,6 +130,8 @@ class CycleModel:
         self.tile_pointer = [0] * ELEMENTS
         self.banks = [[None] * depth for _ in range(ELEMENTS)]
         self.op_valid = 0
+        self.credits = [depth] * ELEMENTS
+        self.run_length = [ELEMENTS] * ELEMENTS
 
         self.ready = [False, False]
         self.priority = 0
@@ -145,6 +152,7 @@ class CycleModel:
         self.return_pipe = collections.deque()
 
         self.hold_cycles = 0
+        self.slot_wait_cycles = 0
         self.fifo_full_cycles = 0
         self.max_fifo = 0
         self.forward_flips = 0
@@ -169,7 +177,8 @@ class CycleModel:
                 group.count = popcount(group.mask)
                 self.accepted.append(group)
                 self.marks[group.index] = (
-                    self.forward_flips + self.return_flips, self.hold_cycles, self.fifo_full_cycles)
+                    self.forward_flips + self.return_flips, self.hold_cycles,
+                    self.fifo_full_cycles, self.slot_wait_cycles)
                 self.waiting_return.append(group)
                 return group
         return None
@@ -260,7 +269,13 @@ class CycleModel:
 
     # FORWARD PATH
     def leave_f1(self, group):
-        group.offset = self.offset
+        # The run lengths are a cycle old, as in a start chosen in F2 from registers, which
+        # keeps the F1 popcount off the offset path.
+        if self.rotation == "free_credits":
+            group.offset = self.free_start(group.count)
+            self.offset = (group.offset + group.count) % ELEMENTS
+        else:
+            group.offset = self.offset
         if self.rotation == "round_robin":
             self.offset = (self.offset + group.count) % ELEMENTS
         group.targets = target_set(group.count, group.offset)
@@ -270,6 +285,42 @@ class CycleModel:
         lanes = destinations(group.mask, group.offset)
         group.lanes = lanes
         group.sources = {lane: source for source, lane in lanes.items()}
+
+    def free_start(self, count):
+        """First start from the running offset with count positions of free credits ahead."""
+        for step in range(ELEMENTS):
+            start = (self.offset + step) % ELEMENTS
+            if self.run_length[start] >= count:
+                return start
+        return self.offset
+
+    # SLOTS RESERVED AT ACCEPTANCE
+    def reserve(self, group):
+        """Credit update and the slot part of the issue ready, from this cycle's registers.
+
+        The groups at F0 and F1 have no registered position set yet, so each is counted
+        at the worst case of one entry at every position.
+        """
+        charged = self.stages[2].targets if self.stages[2] is not None else 0
+        unknown = (self.stages[1] is not None) + (group is not None)
+        credits = [
+            self.credits[p] + (self.take_q >> p & 1) - (charged >> p & 1)
+            for p in range(ELEMENTS)]
+        for p in range(ELEMENTS):
+            if credits[p] < 0 or credits[p] > self.depth:
+                raise AssertionError(f"cycle {self.cycle} position {p}: credit out of range")
+        return credits, min(credits) >= unknown + 1
+
+    def free_runs(self, credits):
+        """Run of positions with two or more free credits from each start."""
+        low = [credits[p] <= 1 for p in range(ELEMENTS)]
+        runs = [0] * ELEMENTS
+        if not any(low):
+            return [ELEMENTS] * ELEMENTS
+        for _ in range(2):
+            for p in range(ELEMENTS - 1, -1, -1):
+                runs[p] = 0 if low[p] else runs[(p + 1) % ELEMENTS] + 1
+        return runs
 
     def staging_write(self, group):
         if self.write_q != group.targets:
@@ -332,6 +383,13 @@ class CycleModel:
             if next_occupancy[p] < 0 or next_occupancy[p] > self.depth:
                 raise AssertionError(f"cycle {self.cycle} position {p}: occupancy out of range")
 
+        # credits and slot ready, before the stages move
+        slots_free = True
+        if self.slots == "acceptance":
+            if next_hold:
+                raise AssertionError(f"cycle {self.cycle}: reserved slots missing at F7")
+            next_credits, slots_free = self.reserve(group)
+
         # forward stages move together
         if self.hold:
             if group is not None:
@@ -351,6 +409,10 @@ class CycleModel:
         self.op_valid = valid
 
         # registers
+        if self.slots == "acceptance":
+            self.credits = next_credits
+            if self.rotation == "free_credits":
+                self.run_length = self.free_runs(next_credits)
         self.occupancy = next_occupancy
         self.write_q = next_write
         self.hold = next_hold
@@ -362,7 +424,9 @@ class CycleModel:
         fifo_room = self.fifo_count < self.fifo_entries
         if not fifo_room and not next_hold:
             self.fifo_full_cycles += 1
-        self.arbitrate(group, fifo_room and not next_hold)
+        if fifo_room and not next_hold and not slots_free:
+            self.slot_wait_cycles += 1
+        self.arbitrate(group, fifo_room and not next_hold and slots_free)
         self.cycle += 1
 
     def run(self, groups, warmup=200):
@@ -376,7 +440,7 @@ class CycleModel:
                 raise AssertionError("groups did not return")
         span = self.accepted[last].accepted - self.accepted[warmup].accepted
         measured = self.accepted[warmup:last]
-        flips, holds, fifo_full = (
+        flips, holds, fifo_full, slot_waits = (
             end - start for start, end in zip(self.marks[warmup], self.marks[last]))
         forward_times = [g.written - g.accepted for g in self.accepted[:last]]
         return {
@@ -386,6 +450,7 @@ class CycleModel:
             "groups_per_cycle": groups / span,
             "max_forward_cycles": max(forward_times),
             "hold_cycles": holds,
+            "slot_wait_cycles": slot_waits,
             "fifo_full_cycles": fifo_full,
             "max_fifo": self.max_fifo,
             "mean_count": sum(g.count for g in measured) / groups,
