@@ -162,6 +162,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0
      - 3,881 (top cells)
      - r13_top_signoff.rst
+   * - r14
+     - f7d7920
+     - model
+     - slots reserved at acceptance, three attempts: 7 cycles, at best 0.7227 groups per cycle
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_forward_latency.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written

@@ -283,7 +283,7 @@ case. Round-robin rotation already spreads the load evenly.
 Commands
 --------
 
-The runs were made at commit bd78553 with uncommitted model changes (the
+The runs were made at commit f7d7920 (the
 ``--slots``, ``--rotation free_credits`` and ``--per-seed`` options), each in
 under 25 s:
 
