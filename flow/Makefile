@@ -206,13 +206,13 @@ tile-clean:
 	rm -rf $(TILE_BUILD)
 
 # TOP LEVEL
-.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report top-cts top-global-route top-route top-clock-report top-clock-bad-input top-clean pictures all
+.PHONY: flow-ci top-synth top-geometry top-floorplan top-place top-report top-cts top-global-route top-route top-eco top-clock-report top-clock-bad-input top-clean pictures all
 flow-ci: tile-ci
 	$(MAKE) tile-bad-input
 	$(MAKE) tile-views VIEW_STAGE=3_place
 	$(MAKE) -C top top-synth
 
-top-synth top-geometry top-floorplan top-place top-report top-cts top-global-route top-route top-clock-report top-clock-bad-input top-clean:
+top-synth top-geometry top-floorplan top-place top-report top-cts top-global-route top-route top-eco top-clock-report top-clock-bad-input top-clean:
 	$(MAKE) -C top $@
 
 # PICTURES
@@ -237,9 +237,9 @@ pictures:
 	done
 
 # EVERY LEVEL TO GDS
-# The tile with its ECO and views, then the top on those views
+# The tile with its ECO and views, then the top on those views with its ECO
 all: tile-eco
 	$(MAKE) tile-views
 	$(MAKE) tile-figures
-	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) top-figures

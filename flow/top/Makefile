@@ -60,6 +60,21 @@ top-route: top-global-route
 	test -s $(TOP_BUILD)/results/6_final.gds
 	test -s $(TOP_BUILD)/results/6_final.v
 
+# TRUNK ECO
+# On the routed top, trunk and tap delay buffers are swapped to their SLVT
+# twins until the tile pins are even (eco_trunk.tcl). The routed database and
+# SPEF are kept as the ECO's input, so the stage gives the same result when it
+# is run again.
+.PHONY: top-eco
+top-eco: top-route
+	test -s $(TOP_BUILD)/results/6_1_fill_routed.odb || cp $(TOP_BUILD)/results/6_1_fill.odb $(TOP_BUILD)/results/6_1_fill_routed.odb
+	test -s $(TOP_BUILD)/results/6_final_routed.spef || cp $(TOP_BUILD)/results/6_final.spef $(TOP_BUILD)/results/6_final_routed.spef
+	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" run RUN_SCRIPT=$(REPO_DIR)/flow/top/eco_trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk
+	grep -q 'FLW-0977' $(TOP_BUILD)/logs/6_eco_trunk.log
+	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_report do-gds
+	test -s $(TOP_BUILD)/results/6_final.odb
+	test -s $(TOP_BUILD)/results/6_final.gds
+
 # CLOCK TREE LIMITS
 # Insertion from each clock pin to every register, the tiles' through their
 # views, and skew, at every corner.

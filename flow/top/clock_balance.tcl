@@ -14,54 +14,11 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The tile's insertion at each corner, midway between its shortest and
-# longest clock tree path for a rising edge
-source [file join [file dirname [file normalize [info script]]] .. .. scripts clock_tree_paths.tcl]
-set insertion {}
-foreach {corner view} [list slow $::env(TILE_SLOW_LIB) fast $::env(TILE_FAST_LIB)] {
-  if {[catch {view_clock_tree_paths $view} paths]} {
-    utl::error FLW 985 $paths
-  }
-  dict set insertion $corner [expr {([dict get $paths min] + [dict get $paths max]) / 2.0}]
-}
-
-# Mean rising arrival of some clock pins in ps at each corner, from the
-# sign-off helper that the SDC sources
-proc mean_arrival {pins clock} {
-  sta::worst_slack_cmd max
-  set sums {}
-  foreach pin $pins {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrivals $clock]} {
-      utl::error FLW 984 "No rising $clock arrival at [get_full_name $pin]: $arrivals"
-    }
-    dict for {corner seconds} [dict get $arrivals $clock] {
-      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
-      dict set sums $corner [expr {$sum + $seconds * 1e12 / [llength $pins]}]
-    }
-  }
-  return $sums
-}
-
-set tile_pins [get_pins u_tile*/clk]
-set spine_pins {}
-set axi_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[string match u_tile* [get_full_name $pin]]} continue
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    utl::error FLW 986 "[get_full_name $pin] is reached by [llength $clocks] clocks"
-  }
-  if {[get_name [lindex $clocks 0]] eq "axi_clk"} {
-    lappend axi_pins $pin
-  } else {
-    lappend spine_pins $pin
-  }
-}
-set target {}
-dict for {corner arrival} [mean_arrival $tile_pins clk] {
-  dict set target $corner [expr {$arrival + [dict get $insertion $corner]}]
-}
+source [file join [file dirname [file normalize [info script]]] clock_arrivals.tcl]
+set pins [spine_clock_pins]
+set spine_pins [dict get $pins clk]
+set axi_pins [dict get $pins axi_clk]
+set target [tile_register_arrival [tile_insertion]]
 utl::info FLW 987 "Tile registers at [format {%.1f ps slow, %.1f ps fast} [dict get $target slow] [dict get $target fast]]"
 
 # A delay buffer goes between the root net and all of its loads

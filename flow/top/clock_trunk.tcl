@@ -4,10 +4,12 @@
 # each side, one at the middle of each side's four pins, and one between each
 # pair of pins. The row is symmetric about the centre, so every tile pin is
 # reached over the same buffers and the same wire. The spine's registers hang
-# on a tap of their own beside the innermost west tile pin, on that pin's net,
-# so that the spine sees the same trunk as the tiles at every corner. The
-# builder makes the spine's tree, and the tap is delayed after it to meet the
-# tiles' registers (clock_balance.tcl).
+# on a tap of their own beside the root, on the root's net. The builder makes
+# the spine's tree, and the tap is delayed after it to meet the tiles'
+# registers (clock_balance.tcl). Run r13 had the tap on the net of the
+# innermost west pair, whose two tiles then came 12 ps after the mean at SS
+# from the tap's load, and the routed trunk is evened out by Vt swaps that
+# must not move the spine with any one pair (eco_trunk.tcl).
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
 global trunk_block trunk_master trunk_site trunk_y row_taps
@@ -123,7 +125,7 @@ foreach load $spine_loads {
 # SIDES, from the root out
 set side_inputs {}
 set pair_index 0
-set tap [trunk_buffer clk_spine_tap [lindex $tile_pins 3 1]]
+set tap [trunk_buffer clk_spine_tap [expr {$centre + 3 * [$trunk_master getWidth]}]]
 foreach side {west east} pins [list [lrange $tile_pins 0 3] [lrange $tile_pins 4 7]] {
   set side_x [mean_x $pins]
   set half [trunk_buffer clk_trunk_${side}_half [expr {($centre + $side_x) / 2}]]
@@ -135,9 +137,6 @@ foreach side {west east} pins [list [lrange $tile_pins 0 3] [lrange $tile_pins 4
     set buffer [trunk_buffer clk_trunk_pair$pair_index [mean_x $pair]]
     lappend pair_inputs [$buffer findITerm A]
     set loads [lmap pin $pair {lindex $pin 0}]
-    if {$pair_index == 1} {
-      lappend loads [$tap findITerm A]
-    }
     trunk_net clk_trunk_pair$pair_index $buffer $loads
     incr pair_index
   }
@@ -145,7 +144,7 @@ foreach side {west east} pins [list [lrange $tile_pins 0 3] [lrange $tile_pins 4
 }
 
 # ROOT NET AND SPINE TAP
-trunk_net clk_trunk $root $side_inputs
+trunk_net clk_trunk $root [concat $side_inputs [list [$tap findITerm A]]]
 trunk_net clk_spine $tap $spine_loads
 utl::info FLW 982 "Clock trunk to [llength $tile_pins] tile pins, [llength $spine_loads] spine loads on clk_spine"
 
