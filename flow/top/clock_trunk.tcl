@@ -4,12 +4,14 @@
 # each side, one at the middle of each side's four pins, and one between each
 # pair of pins. The row is symmetric about the centre, so every tile pin is
 # reached over the same buffers and the same wire. The spine's registers hang
-# on a tap of their own beside the root, on the root's net. The builder makes
-# the spine's tree, and the tap is delayed after it to meet the tiles'
-# registers (clock_balance.tcl). Run r13 had the tap on the net of the
-# innermost west pair, whose two tiles then came 12 ps after the mean at SS
-# from the tap's load, and the routed trunk is evened out by Vt swaps that
-# must not move the spine with any one pair (eco_trunk.tcl).
+# on a tap of their own beside the innermost west tile pin, on the west
+# side's net, so that the spine sees most of the trunk that the tiles see at
+# every corner. The builder makes the spine's tree, and the tap is delayed
+# after it to meet the tiles' registers (clock_balance.tcl). Run r13 had the
+# tap on the innermost west pair's net, which made that pair the latest, and
+# the routed trunk is evened out by Vt swaps that must be free to move each
+# pair on its own (eco_trunk.tcl). A tap on the root's net needed twelve
+# delay buffers, which left the spine 22 ps late at SS and 8 ps early at FF.
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
 global trunk_block trunk_master trunk_site trunk_y row_taps
@@ -125,7 +127,7 @@ foreach load $spine_loads {
 # SIDES, from the root out
 set side_inputs {}
 set pair_index 0
-set tap [trunk_buffer clk_spine_tap [expr {$centre + 3 * [$trunk_master getWidth]}]]
+set tap [trunk_buffer clk_spine_tap [lindex $tile_pins 3 1]]
 foreach side {west east} pins [list [lrange $tile_pins 0 3] [lrange $tile_pins 4 7]] {
   set side_x [mean_x $pins]
   set half [trunk_buffer clk_trunk_${side}_half [expr {($centre + $side_x) / 2}]]
@@ -140,11 +142,14 @@ foreach side {west east} pins [list [lrange $tile_pins 0 3] [lrange $tile_pins 4
     trunk_net clk_trunk_pair$pair_index $buffer $loads
     incr pair_index
   }
+  if {$side eq "west"} {
+    lappend pair_inputs [$tap findITerm A]
+  }
   trunk_net clk_trunk_$side $middle $pair_inputs
 }
 
 # ROOT NET AND SPINE TAP
-trunk_net clk_trunk $root [concat $side_inputs [list [$tap findITerm A]]]
+trunk_net clk_trunk $root $side_inputs
 trunk_net clk_spine $tap $spine_loads
 utl::info FLW 982 "Clock trunk to [llength $tile_pins] tile pins, [llength $spine_loads] spine loads on clk_spine"
 

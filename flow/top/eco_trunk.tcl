@@ -1,11 +1,13 @@
 # TRUNK ECO ON THE ROUTED TOP
 # The tree's balance rests on placement estimates, but the routed trunk in run
-# r13 brought the tile pins 24 ps apart at SS, and its west side 10 ps late.
-# Here the trunk buffers of the latest tiles are swapped to their SLVT twins
-# while that narrows the spread of the tile pins, summed over SS and FF. The delay buffers of
-# the spine's tap and of axi_clk follow, until their registers meet the
-# tiles' mean again. A twin has the same footprint and pins, so no cell moves
-# and no wire changes, and the final report and GDS are simply written again.
+# r13 brought the tile pins 23 ps apart at SS, and its west side 10 ps late.
+# Here the spine counts as a ninth sink, at its registers' mean arrival less
+# the tile's own insertion. The buffers between the latest sink and the root
+# are swapped to their SLVT twins while that narrows the spread of the nine,
+# summed over SS and FF. The delay buffers of axi_clk follow, until its
+# registers meet the tiles' mean again. A twin has the same footprint and
+# pins, so no cell moves and no wire changes, and the final report and GDS
+# are simply written again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill_routed.odb 6_1_fill.sdc
 foreach corner {slow fast} {
@@ -22,34 +24,40 @@ proc slack_ps {scene side} {
   return [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
 }
 
-proc pin_arrivals {} {
+set ::insertion [tile_insertion]
+set ::spine_pins [dict get [spine_clock_pins] clk]
+
+# Arrivals of the nine sinks by corner: each tile's clk pin, and the spine
+proc sink_arrivals {} {
+  global insertion spine_pins
   set arrivals {}
   foreach pin [get_pins u_tile*/clk] {
-    dict set arrivals [get_full_name $pin] [mean_arrival [list $pin] clk]
+    dict set arrivals [lindex [split [get_full_name $pin] /] 0] [mean_arrival [list $pin] clk]
+  }
+  dict for {corner time} [mean_arrival $spine_pins clk] {
+    dict set arrivals spine $corner [expr {$time - [dict get $insertion $corner]}]
   }
   return $arrivals
 }
 
-proc spread {corner {arrivals ""}} {
-  if {$arrivals eq ""} {
-    set arrivals [pin_arrivals]
-  }
-  set times [lmap {pin arrival} $arrivals {dict get $arrival $corner}]
+proc spread {corner arrivals} {
+  set times [lmap {sink arrival} $arrivals {dict get $arrival $corner}]
   return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
 }
 
 proc spreads {} {
-  set arrivals [pin_arrivals]
+  set arrivals [sink_arrivals]
   return [expr {[spread slow $arrivals] + [spread fast $arrivals]}]
 }
 
-proc report_pins {label} {
+proc report_sinks {label} {
+  set arrivals [sink_arrivals]
   foreach corner {slow fast} {
     set line {}
-    dict for {pin arrival} [pin_arrivals] {
-      lappend line "[lindex [split $pin /] 0] [format %.1f [dict get $arrival $corner]]"
+    dict for {sink arrival} $arrivals {
+      lappend line "$sink [format %.1f [dict get $arrival $corner]]"
     }
-    utl::info FLW 970 "$label, tile clk pins at $corner (ps): [join $line {, }]; spread [format %.1f [spread $corner]]"
+    utl::info FLW 970 "$label, clk sinks at $corner (ps): [join $line {, }]; spread [format %.1f [spread $corner $arrivals]]"
   }
 }
 
@@ -65,12 +73,23 @@ proc twin {inst} {
   return $master
 }
 
-# The trunk buffers between a tile pin and the root, the root left out
-proc trunk_path {pin_name} {
+# The buffers between a sink and the root, the root left out. The spine's
+# path starts at its tap's delay buffers.
+proc sink_path {sink} {
   set block [ord::get_db_block]
-  lassign [split $pin_name /] inst_name term_name
-  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
   set path {}
+  if {$sink eq "spine"} {
+    foreach inst [$block getInsts] {
+      if {[string match clk_spine_out_delay* [$inst getName]]} {
+        lappend path $inst
+      }
+    }
+    set tap [$block findInst clk_spine_tap]
+    lappend path $tap
+    set net [[$tap findITerm A] getNet]
+  } else {
+    set net [[[$block findInst $sink] findITerm clk] getNet]
+  }
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -79,7 +98,7 @@ proc trunk_path {pin_name} {
       }
     }
     if {$driver eq "" || ![string match clk_trunk* [$driver getName]]} {
-      utl::error FLW 972 "[$net getName] on the way to $pin_name has no trunk driver"
+      utl::error FLW 972 "[$net getName] on the way from $sink has no trunk driver"
     }
     if {[$driver getName] eq "clk_trunk_root"} {
       return $path
@@ -92,25 +111,25 @@ proc trunk_path {pin_name} {
 set before_setup [slack_ps $slow max]
 set before_hold [slack_ps $fast min]
 utl::info FLW 973 [format "Before: setup %.1f ps at SS, hold %.1f ps at FF" $before_setup $before_hold]
-report_pins Before
+report_sinks Before
 set swapped {}
 
 # TRUNK
-# The latest pin at SS has its path tried buffer by buffer, and the swap that
-# narrows the two corners' spreads most is kept. The search ends when no swap
-# narrows them by 0.5 ps.
+# The latest sink at SS has its path tried buffer by buffer, and the swap
+# that narrows the two corners' spreads most is kept. The search ends when no
+# swap narrows them by 0.5 ps.
 while {1} {
-  set arrivals [pin_arrivals]
+  set arrivals [sink_arrivals]
   set latest ""
-  dict for {pin arrival} $arrivals {
+  dict for {sink arrival} $arrivals {
     if {$latest eq "" || [dict get $arrival slow] > [dict get $arrivals $latest slow]} {
-      set latest $pin
+      set latest $sink
     }
   }
   set now [spreads]
   set best ""
   set best_spread [expr {$now - 0.5}]
-  foreach inst [trunk_path $latest] {
+  foreach inst [sink_path $latest] {
     set master [$inst getMaster]
     set other [twin $inst]
     if {$other eq "NULL"} continue
@@ -127,47 +146,45 @@ while {1} {
   $best swapMaster [twin $best]
   utl::info FLW 974 [format "%s to SLVT: spreads at SS and FF %.1f to %.1f ps" [$best getName] $now $best_spread]
 }
-report_pins After
+report_sinks After
 
-# TAPS
-# A delay buffer is swapped only while that brings its registers nearer the
+# AXI_CLK
+# A delay buffer is swapped only while that brings the registers nearer the
 # tiles' mean, averaged over the two corners.
-set ::target [tile_register_arrival [tile_insertion]]
-set pins [spine_clock_pins]
-proc lateness {pins clock} {
-  set arrival [mean_arrival $pins $clock]
+set ::target [tile_register_arrival $::insertion]
+set axi_pins [dict get [spine_clock_pins] axi_clk]
+proc lateness {pins} {
+  set arrival [mean_arrival $pins axi_clk]
   set sum 0.0
   dict for {corner time} $::target {
     set sum [expr {$sum + [dict get $arrival $corner] - $time}]
   }
   return [expr {$sum / [dict size $::target]}]
 }
-foreach {root clock} {clk_spine_out clk axi_clk axi_clk} {
-  set late [lateness [dict get $pins $clock] $clock]
-  set delays {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${root}_delay* [$inst getName]]} {
-      lappend delays [$inst getName]
-    }
+set late [lateness $axi_pins]
+set delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match axi_clk_delay* [$inst getName]]} {
+    lappend delays [$inst getName]
   }
-  foreach name [lsort -dictionary $delays] {
-    set inst [[ord::get_db_block] findInst $name]
-    set master [$inst getMaster]
-    set other [twin $inst]
-    if {$other eq "NULL"} continue
-    $inst swapMaster $other
-    set trial [lateness [dict get $pins $clock] $clock]
-    if {abs($trial) >= abs($late)} {
-      $inst swapMaster $master
-      break
-    }
-    lappend swapped [list $inst $master]
-    set late $trial
-  }
-  set arrival [mean_arrival [dict get $pins $clock] $clock]
-  utl::info FLW 975 [format "%s: registers at %.1f ps slow, %.1f ps fast, tiles' registers at %.1f and %.1f" \
-    $root [dict get $arrival slow] [dict get $arrival fast] [dict get $::target slow] [dict get $::target fast]]
 }
+foreach name [lsort -dictionary $delays] {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [$inst getMaster]
+  set other [twin $inst]
+  if {$other eq "NULL"} continue
+  $inst swapMaster $other
+  set trial [lateness $axi_pins]
+  if {abs($trial) >= abs($late)} {
+    $inst swapMaster $master
+    break
+  }
+  lappend swapped [list $inst $master]
+  set late $trial
+}
+set arrival [mean_arrival $axi_pins axi_clk]
+utl::info FLW 975 [format "axi_clk: registers at %.1f ps slow, %.1f ps fast, tiles' registers at %.1f and %.1f" \
+  [dict get $arrival slow] [dict get $arrival fast] [dict get $::target slow] [dict get $::target fast]]
 
 # CHECK
 # The swaps move clocks after timing repair. Should they leave setup at SS or
