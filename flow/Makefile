@@ -83,7 +83,9 @@ tile-route: tile-global-route
 # are swapped to their SLVT twins, and the final report and GDS are written
 # again. The routed database and SPEF are kept as the ECO's input, so the
 # stage gives the same result when it is run again.
-ECO_HOLD_MARGIN ?= 3
+# With a margin of 3 ps the 383-row tile left its ECO at +0.2 ps of hold at
+# FF, against +2.1 ps for run r09.
+ECO_HOLD_MARGIN ?= 6
 
 .PHONY: tile-eco
 tile-eco: tile-route

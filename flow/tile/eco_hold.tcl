@@ -2,8 +2,9 @@
 # Each flop whose hold slack at the fast corner is under the margin gets the
 # leaf buffer of its clock swapped to its SLVT twin. The twin has the same
 # footprint and pins, so no cell moves and no wire changes, and the final
-# report and GDS are simply written again. A swap that would leave any setup
-# slack at the slow corner under zero is undone.
+# report and GDS are simply written again. A swap that would lower the worst
+# setup slack at the slow corner below its value before the ECO is undone, so
+# that hold is not bought with setup margin.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill_routed.odb 6_1_fill.sdc
 foreach corner {slow fast} {
@@ -19,7 +20,8 @@ set fast [sta::find_scene fast]
 proc slack_ps {scene side} {
   return [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
 }
-utl::info FLW 990 [format "Before: setup %.1f ps at SS, hold %.1f ps at FF" [slack_ps $slow max] [slack_ps $fast min]]
+set setup_before [slack_ps $slow max]
+utl::info FLW 990 [format "Before: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before [slack_ps $fast min]]
 
 # LEAF BUFFERS OF THE SHORT PATHS
 set block [ord::get_db_block]
@@ -59,9 +61,9 @@ foreach inst $leaves {
     utl::error FLW 992 "No SLVT twin of $name"
   }
   $inst swapMaster $twin
-  if {[slack_ps $slow max] < 0} {
+  if {[slack_ps $slow max] < $setup_before - 0.05} {
     $inst swapMaster $master
-    utl::warn FLW 993 "$leaf stays LVT: the swap breaks setup at SS"
+    utl::warn FLW 993 "$leaf stays LVT: the swap costs setup at SS"
     continue
   }
   incr swapped
