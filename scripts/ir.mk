@@ -63,25 +63,31 @@ IR_FLAT_TOP_POWER ?= build/signoff/vcn/power/instances.tsv
 IR_FLAT_TILE_POWER ?= build/signoff/vcn_tile/power/instances.tsv
 IR_FLAT_SOURCES ?= signoff/vcn_power.toml
 IR_FLAT_MASTER ?= vcn_tile
+IR_FLAT_SCALE ?= 1.0
 IR_FLAT_THREADS ?= 4
 IR_FLAT_MEMORY_KB ?= 16000000
 IR_FLAT_OUT ?= build/ir_flat
 
-.PHONY: ir-flat ir-flat-bad-input
+.PHONY: ir-flat ir-flat-bad-input ir-virus ir-virus-bad-input
 
-# $(1) run folder, $(2) output folder, $(3) limit in %
-ir_flat_map = $(IR_PYTHON) scripts/ir_flat_map.py --run $(1) --log $(1)/openroad.log --out $(2) --limit-pct $(3)
+# $(1) run folder, $(2) output folder, $(3) limit in %, $(4) more options
+ir_flat_map = $(IR_PYTHON) scripts/ir_flat_map.py --run $(1) --log $(1)/openroad.log --out $(2) --limit-pct $(3) $(4)
+
+# $(1) run folder, $(2) top power, $(3) tile power, $(4) power scale
+define ir_flat_run
+	mkdir -p $(1)
+	rm -f $(1)/flat_run.txt $(1)/VDD.voltage.csv $(1)/VSS.voltage.csv
+	( ulimit -v $(IR_FLAT_MEMORY_KB); IR_FLAT_OUT=$(1) IR_FLAT_MASTER=$(IR_FLAT_MASTER) \
+	  IR_FLAT_SUPPLY=$(IR_SUPPLY) IR_FLAT_POWER_SCALE=$(4) IR_FLAT_TOP_DB=$(IR_FLAT_TOP_DB) \
+	  IR_FLAT_TILE_DB=$(IR_FLAT_TILE_DB) IR_FLAT_TOP_POWER=$(2) IR_FLAT_TILE_POWER=$(3) \
+	  IR_FLAT_SOURCES=$(IR_FLAT_SOURCES) openroad -no_splash -no_init -threads $(IR_FLAT_THREADS) \
+	  -exit scripts/ir_flat.tcl ) > $(1)/openroad.log 2>&1 || true
+endef
 
 # The session's status file decides in the map step, so a crash, a missing
 # tool or a stop on a bad input still ends in a FAILED line there.
 ir-flat:
-	mkdir -p $(IR_FLAT_OUT)
-	rm -f $(IR_FLAT_OUT)/flat_run.txt $(IR_FLAT_OUT)/VDD.voltage.csv $(IR_FLAT_OUT)/VSS.voltage.csv
-	( ulimit -v $(IR_FLAT_MEMORY_KB); IR_FLAT_OUT=$(IR_FLAT_OUT) IR_FLAT_MASTER=$(IR_FLAT_MASTER) \
-	  IR_FLAT_SUPPLY=$(IR_SUPPLY) IR_FLAT_TOP_DB=$(IR_FLAT_TOP_DB) IR_FLAT_TILE_DB=$(IR_FLAT_TILE_DB) \
-	  IR_FLAT_TOP_POWER=$(IR_FLAT_TOP_POWER) IR_FLAT_TILE_POWER=$(IR_FLAT_TILE_POWER) \
-	  IR_FLAT_SOURCES=$(IR_FLAT_SOURCES) openroad -no_splash -no_init -threads $(IR_FLAT_THREADS) \
-	  -exit scripts/ir_flat.tcl ) > $(IR_FLAT_OUT)/openroad.log 2>&1 || true
+	$(call ir_flat_run,$(IR_FLAT_OUT),$(IR_FLAT_TOP_POWER),$(IR_FLAT_TILE_POWER),$(IR_FLAT_SCALE))
 	$(call ir_flat_map,$(IR_FLAT_OUT),$(IR_FLAT_OUT),$(IR_LIMIT_PCT))
 
 # BAD INPUT
@@ -108,3 +114,52 @@ ir-flat-bad-input:
 
 	! $(IR_FLAT_BAD_RUN) IR_FLAT_OUT=$(IR_FLAT_BAD)/missing IR_FLAT_TOP_POWER=$(IR_FLAT_BAD)/missing/instances.tsv
 	grep -q '^FAILED: cannot run: cannot read .*missing/instances.tsv$$' $(IR_FLAT_BAD)/missing/ir_flat.txt
+
+# POWER-VIRUS IR MAP
+# The flat run at the specification's condition: sign-off's power-virus
+# tables of both levels, checked and copied by make activity, at 1.2 times
+# their power against 3% per rail. Each hot spot is named by the tile cells
+# around it. Everything is written under build/ir_virus.
+IR_VIRUS_SCALE ?= 1.2
+IR_VIRUS_LIMIT_PCT ?= 3.0
+IR_VIRUS_OUT ?= build/ir_virus
+IR_VIRUS_CELLS = $(IR_VIRUS_OUT)/tile_cells.tsv
+
+# The activity check of scripts/activity.mk runs first, on the same databases.
+ir-virus: ACTIVITY_OUT = $(IR_VIRUS_OUT)/activity
+ir-virus: ACTIVITY_SCALE = $(IR_VIRUS_SCALE)
+ir-virus: ACTIVITY_TOP_DB = $(IR_FLAT_TOP_DB)
+ir-virus: ACTIVITY_TILE_DB = $(IR_FLAT_TILE_DB)
+ir-virus: activity
+	mkdir -p $(IR_VIRUS_OUT)
+	TILE_CELLS_DB=$(IR_FLAT_TILE_DB) TILE_CELLS_OUT=$(IR_VIRUS_CELLS) openroad -no_splash -no_init -threads 1 \
+	  -exit scripts/tile_cells.tcl > $(IR_VIRUS_OUT)/tile_cells.log 2>&1
+	$(call ir_flat_run,$(IR_VIRUS_OUT),$(ACTIVITY_OUT)/vcn.tsv,$(ACTIVITY_OUT)/vcn_tile.tsv,$(IR_VIRUS_SCALE))
+	$(call ir_flat_map,$(IR_VIRUS_OUT),$(IR_VIRUS_OUT),$(IR_VIRUS_LIMIT_PCT),--name ir_virus --cells $(IR_VIRUS_CELLS))
+
+# BAD INPUT
+# Each case must fail with its own message: a limit below the result of the
+# last ir-virus run, a cell list with one row cut short by
+# tests/cases/ir_flat_short_row.sed, and a power scale that is no factor,
+# which stops the session before the databases are read.
+IR_VIRUS_BAD := $(IR_VIRUS_OUT)/bad
+
+ir-virus-bad-input:
+	rm -rf $(IR_VIRUS_BAD)
+	mkdir -p $(IR_VIRUS_BAD)/cells
+
+	! $(call ir_flat_map,$(IR_VIRUS_OUT),$(IR_VIRUS_BAD)/limit,0.1,--name ir_virus) > /dev/null
+	head -1 $(IR_VIRUS_BAD)/limit/ir_virus.txt
+	grep -q '^FAILED: worst static drop .* limit 0.10%$$' $(IR_VIRUS_BAD)/limit/ir_virus.txt
+
+	sed -f tests/cases/ir_flat_short_row.sed $(IR_VIRUS_CELLS) > $(IR_VIRUS_BAD)/cells/tile_cells.tsv
+	! cmp -s $(IR_VIRUS_CELLS) $(IR_VIRUS_BAD)/cells/tile_cells.tsv
+	! $(call ir_flat_map,$(IR_VIRUS_OUT),$(IR_VIRUS_BAD)/cells,$(IR_VIRUS_LIMIT_PCT),\
+	  --name ir_virus --cells $(IR_VIRUS_BAD)/cells/tile_cells.tsv) > /dev/null
+	head -1 $(IR_VIRUS_BAD)/cells/ir_virus.txt
+	grep -q '^FAILED: cannot run: .*tile_cells.tsv line [0-9]*: 5 fields where the header has 6$$' \
+	  $(IR_VIRUS_BAD)/cells/ir_virus.txt
+
+	$(call ir_flat_run,$(IR_VIRUS_BAD)/scale,$(IR_FLAT_TOP_POWER),$(IR_FLAT_TILE_POWER),1.2x)
+	! $(call ir_flat_map,$(IR_VIRUS_BAD)/scale,$(IR_VIRUS_BAD)/scale,$(IR_VIRUS_LIMIT_PCT),--name ir_virus) > /dev/null
+	grep -q "^FAILED: cannot run: power scale '1.2x' is not a factor$$" $(IR_VIRUS_BAD)/scale/ir_virus.txt

@@ -3,9 +3,8 @@ import argparse
 import math
 import os
 import re
-import struct
 import sys
-import zlib
+import tomllib
 
 import numpy
 
@@ -80,132 +79,65 @@ def stated_supply(log_path):
 
 
 # TILE ABSTRACT
+# The macro's size and the rectangles of its supply pins on the pin layer
 
 def read_lef(path, master, pin_layer):
-    lines = read_text(path).splitlines()
-    size = None
-    straps = {rail: [] for rail in RAILS}
-    inside_macro = False
-    pin = None
-    layer = None
-    for line_number, raw in enumerate(lines, start=1):
-        words = raw.split()
-        if not words or words[0] == "#":
-            continue
-        where = f"{path} line {line_number}"
-        if not inside_macro:
-            inside_macro = words[:2] == ["MACRO", master]
-            continue
-        if words[:2] == ["END", master]:
-            break
-        if pin is None:
-            if words[0] == "SIZE":
-                if len(words) != 5 or words[2] != "BY":
-                    raise CannotRun(f"{where}: SIZE not understood")
-                size = (number(words[1], where), number(words[3], where))
-            elif words[0] == "ORIGIN" and (len(words) < 3 or number(words[1], where) or number(words[2], where)):
-                raise CannotRun(f"{where}: the macro origin is not 0 0")
-            elif words[0] == "PIN" and len(words) == 2 and words[1] in RAILS:
-                pin = words[1]
-            continue
-        if words[:2] == ["END", pin]:
-            pin = None
-        elif words[0] == "LAYER":
-            layer = words[1]
-        elif words[0] == "RECT":
-            if "MASK" in words:
-                raise CannotRun(f"{where}: RECT with a mask is not read")
-            values = [number(word, where) for word in words[1:] if word != ";"]
-            if len(values) != 4:
-                raise CannotRun(f"{where}: RECT not understood")
-            if layer == pin_layer:
-                straps[pin].append((min(values[0], values[2]), min(values[1], values[3]),
-                                    max(values[0], values[2]), max(values[1], values[3])))
-        elif words[0] in ("POLYGON", "VIA"):
-            if layer == pin_layer:
-                raise CannotRun(f"{where}: a {words[0]} on {pin_layer} in pin {pin} is not read")
-        elif words[0] not in ("DIRECTION", "USE", "SHAPE", "PORT", "END", "CLASS"):
-            raise CannotRun(f"{where}: line not understood in pin {pin}")
-    if not inside_macro:
+    text = read_text(path)
+    macro = re.search(rf"^MACRO {master}$(.*?)^END {master}$", text, re.M | re.S)
+    if not macro:
         raise CannotRun(f"{path}: no MACRO {master}")
-    if size is None:
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", macro.group(1), re.M)
+    if not size:
         raise CannotRun(f"{path}: MACRO {master} has no SIZE")
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", macro.group(1), re.M)
+    if origin and (number(origin.group(1), path) or number(origin.group(2), path)):
+        raise CannotRun(f"{path}: the macro origin is not 0 0")
+
+    straps = {}
     for rail in RAILS:
+        pin = re.search(rf"^\s*PIN {rail}$(.*?)^\s*END {rail}$", macro.group(1), re.M | re.S)
+        layer = None
+        straps[rail] = []
+        for words in (line.split() for line in (pin.group(1).splitlines() if pin else [])):
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif layer == pin_layer and words[:1] == ["RECT"] and len(words) == 6 and words[5] == ";":
+                x1, y1, x2, y2 = (number(word, path) for word in words[1:5])
+                straps[rail].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif layer == pin_layer and words[:1] in (["RECT"], ["POLYGON"], ["VIA"]):
+                raise CannotRun(f"{path}: '{' '.join(words)}' in pin {rail} is not read")
         if not straps[rail]:
             raise CannotRun(f"{path}: pin {rail} of {master} has no shape on {pin_layer}")
         straps[rail] = numpy.array(straps[rail])
-    return size, straps
+    return (number(size.group(1), path), number(size.group(2), path)), straps
 
 
 # TOP PLACEMENT
 
-def def_components(handle, path):
-    micron = None
-    die = None
-    statements = []
-    section = None
-    pending = ""
-    for line in handle:
-        words = line.split()
-        if not words:
-            continue
-        if section is None:
-            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                micron = number(words[3], path)
-            elif words[0] == "DIEAREA":
-                values = [number(word, path) for word in words[1:] if word not in ("(", ")", ";")]
-                if len(values) != 4:
-                    raise CannotRun(f"{path}: DIEAREA that is not a rectangle is not read")
-                die = values
-            elif words[0] == "COMPONENTS":
-                section = "components"
-            continue
-        if words[:2] == ["END", "COMPONENTS"]:
-            break
-        pending += " " + line.strip()
-        while ";" in pending:
-            statement, pending = pending.split(";", 1)
-            statements.append(statement.split())
-    else:
-        raise CannotRun(f"{path}: no COMPONENTS section that ends")
-    if micron is None or die is None:
-        raise CannotRun(f"{path}: no UNITS DISTANCE MICRONS or DIEAREA before COMPONENTS")
-    return micron, die, statements
-
-
 def read_def_placements(path, master):
     try:
-        handle = open(path)
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error.strerror}")
-
-    try:
-        with handle:
-            micron, die, statements = def_components(handle, path)
+        text = read_text(path)
     except UnicodeDecodeError:
         raise CannotRun(f"{path} is not a text DEF")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\S+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \) ;", text, re.M)
+    components = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
+    if not units or not die or not components:
+        raise CannotRun(f"{path}: no UNITS DISTANCE MICRONS, rectangular DIEAREA or COMPONENTS section")
+    micron = number(units.group(1), path)
 
     placements = {}
-    for words in statements:
-        if len(words) < 3 or words[0] != "-":
-            raise CannotRun(f"{path}: component not understood: '{' '.join(words)[:80]}'")
-        if words[2] != master:
-            continue
-        name = words[1]
-        status = [index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER")]
-        if not status:
+    for name, rest in re.findall(rf"^\s*- (\S+) {master}\b([^;]*);", components.group(1), re.M):
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", rest)
+        if not placed:
             raise CannotRun(f"{path}: {name} is not placed")
-        index = status[0]
-        if words[index + 1] != "(" or words[index + 4] != ")":
-            raise CannotRun(f"{path}: placement of {name} not understood")
-        orientation = words[index + 5]
-        if orientation not in ORIENTATIONS:
-            raise CannotRun(f"{path}: {name} is placed {orientation}, and only N, FN, S and FS are read")
-        placements[name] = (number(words[index + 2], path) / micron, number(words[index + 3], path) / micron,
-                            orientation)
+        if placed.group(3) not in ORIENTATIONS:
+            raise CannotRun(f"{path}: {name} is placed {placed.group(3)}, and only N, FN, S and FS are read")
+        placements[name] = (number(placed.group(1), path) / micron, number(placed.group(2), path) / micron,
+                            placed.group(3))
     if not placements:
         raise CannotRun(f"{path}: no component of {master}")
-    return placements, [value / micron for value in die]
+    return placements, [number(value, path) / micron for value in die.groups()]
 
 
 def to_top(x, y, placement, size):
@@ -255,6 +187,13 @@ def nearest_node_drop(point_x, point_y, node_x, node_y, node_drop):
 
 # ANALYSIS
 
+def limit_of(path):
+    try:
+        return float(tomllib.loads(read_text(path))["limits"]["ir_drop_pct"])
+    except (tomllib.TOMLDecodeError, KeyError, TypeError, ValueError):
+        raise CannotRun(f"{path}: no [limits] ir_drop_pct")
+
+
 def drop_of(rail, volts, supply):
     return supply - volts if rail == "VDD" else volts
 
@@ -287,25 +226,16 @@ def analyse(args):
                             f"{tile[rail]['x'][index]:.3f} {tile[rail]['y'][index]:.3f} lies outside the "
                             f"{size[0]} x {size[1]} um abstract")
 
-    # Supply
-    stated = {level: stated_supply(os.path.join(folder, "VDD.log"))
-              for level, folder in (("tile", args.tile_ir), ("top", args.top_ir))}
-    if args.supply is not None:
-        supply = args.supply
-        source = "given as an argument"
-    elif any(value is not None for value in stated.values()):
-        level = next(level for level, value in stated.items() if value is not None)
-        supply = stated[level]
-        source = f"read from the {level}'s VDD.log"
-    else:
-        supply = float(tile["VDD"]["volts"].max())
-        source = "taken as the highest VDD voltage in the tile's file, because no log states it"
-    for level, value in stated.items():
+    # Supply, which the sign-off logs must state alike if they state it
+    supply = args.supply
+    stated = []
+    for level, folder in (("tile", args.tile_ir), ("top", args.top_ir)):
+        value = stated_supply(os.path.join(folder, "VDD.log"))
         if value is not None and abs(value - supply) > SUPPLY_TOLERANCE_V:
             raise CannotRun(f"the {level}'s VDD.log states a supply of {value} V, not {supply} V")
-    notes = [f"supply {supply:.3f} V, {source}; the tile's VDD.log states "
-             + (f"{stated['tile']:.3f} V" if stated["tile"] is not None else "none")
-             + ", the top's " + (f"{stated['top']:.3f} V" if stated["top"] is not None else "none")]
+        stated.append(f"{value:.3f} V" if value is not None else "none")
+    notes = [f"supply {supply:.3f} V, given as an argument; the tile's VDD.log states {stated[0]}, "
+             f"the top's {stated[1]}"]
 
     for rail in RAILS:
         for level, data, folder in (("tile", tile[rail], args.tile_ir), ("top", top[rail], args.top_ir)):
@@ -314,6 +244,9 @@ def analyse(args):
                 index = int(numpy.argmin(drop))
                 raise CannotRun(f"{folder}/{rail}.voltage.csv: {data['names'][index]} reads "
                                 f"{data['volts'][index]} V, beyond the {supply} V supply or below ground")
+            share = limit_of(args.tile_limits if level == "tile" else args.top_limits)
+            notes.append(f"own worst drop of the {level} on {rail} {1000 * drop.max():.2f} mV "
+                         f"({100 * drop.max() / supply:.3f}%), against its share of {share:.2f}%")
 
     results = []
     maps = {}
@@ -419,17 +352,7 @@ def colour(fraction):
     return (COLOURS[-1][1][0] << 16) | (COLOURS[-1][1][1] << 8) | COLOURS[-1][1][2]
 
 
-def add_text_chunk(path, note):
-    text = b"Comment\0Generated by scripts/ir_map.py from " + note.encode()
-    chunk = struct.pack(">I", len(text)) + b"tEXt" + text + struct.pack(">I", zlib.crc32(b"tEXt" + text))
-    with open(path, "rb") as handle:
-        data = handle.read()
-    header_end = 8 + 8 + 13 + 4
-    with open(path, "wb") as handle:
-        handle.write(data[:header_end] + chunk + data[header_end:])
-
-
-def draw_rail(path, rail, supply, limit_pct, results, maps, placements, size, die, note, bin_um):
+def draw_rail(path, rail, supply, limit_pct, results, maps, placements, size, die, bin_um):
     import klayout.db as db
 
     scale_mv = max(supply * limit_pct * 10, max(result["worst_mv"] for result in results if result["rail"] == rail))
@@ -468,7 +391,6 @@ def draw_rail(path, rail, supply, limit_pct, results, maps, placements, size, di
         db.DTrans(die[0] + LEVELS * bar_width + 12, bar_y)))
 
     save_image(layout, path, db.DBox(die[0] - 4, die[1] - 30, die[2] + 4, die[3] + 20), 1800, 4)
-    add_text_chunk(path, note)
 
 
 # The worst drop in V of the points in each bin_um square of a box of size
@@ -540,8 +462,10 @@ def main():
     parser.add_argument("--top-def", required=True, help="the top's DEF, for the tile placements")
     parser.add_argument("--tile-lef", required=True, help="the tile abstract that the top is built with")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--supply", type=float, help="supply in V; default: the sign-off log's")
+    parser.add_argument("--supply", type=float, required=True, help="supply in V")
     parser.add_argument("--limit-pct", type=float, default=2.5)
+    parser.add_argument("--tile-limits", default="signoff/vcn_tile.limits.toml", help="for the tile's share")
+    parser.add_argument("--top-limits", default="signoff/vcn.limits.toml", help="for the top's share")
     parser.add_argument("--tile-master", default="vcn_tile")
     parser.add_argument("--pin-layer", default="M6")
     parser.add_argument("--instances", nargs="*", help="default: every placed tile")
@@ -558,10 +482,9 @@ def main():
     def work():
         supply, notes, results, maps, placements, size, die = analyse(args)
         verdict, lines, passed = table_lines(args, supply, notes, results)
-        note = f"{args.tile_ir} and {args.top_ir}"
         for rail in RAILS:
             draw_rail(os.path.join(args.out, f"ir_map_{rail}.png"), rail, supply, args.limit_pct, results, maps,
-                      placements, size, die, note, args.bin_um)
+                      placements, size, die, args.bin_um)
         return verdict, lines, passed
 
     return report(table, work)

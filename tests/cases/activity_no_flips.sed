@@ -1,0 +1,1 @@
+/^FIGURE switch_flips_per_cycle /d
