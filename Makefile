@@ -18,6 +18,8 @@ all: signoff
 include scripts/scan.mk
 include scripts/ir.mk
 include scripts/flat.mk
+include scripts/activity.mk
+include scripts/views.mk
 
 # CI
 ci: model xprop bench flow-ci early
@@ -56,8 +58,8 @@ early: flow-ci
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --early build/flow/vcn/results/1_2_yosys.v --out build/signoff/early/vcn
 
 # FULL SIGN-OFF, outside CI
-# Both levels to GDS, sign-off of each, and the project's own checks of the
-# routed netlists and drop maps. Each step runs even if sign-off reports a
+# Both levels to GDS, sign-off of each, the project's own checks of the
+# routed netlists and drop maps, and the hand-off views. Each step runs even if sign-off reports a
 # miss, and the target fails at the end if any of them failed.
 signoff: xprop
 	$(MAKE) -C flow all
@@ -65,8 +67,9 @@ signoff: xprop
 	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) || status=1; \
 	$(MAKE) scan-tile scan-bad-input || status=1; \
 	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) || status=1; \
-	$(MAKE) scan-top flat-timing ir-map ir-flat || status=1; \
+	$(MAKE) scan-top flat-timing ir-map ir-flat ir-virus || status=1; \
 	$(MAKE) -C flow top-clock-report tile-figures top-figures || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:
