@@ -34,8 +34,10 @@ FLAT_STA = FLAT_OUT=$(FLAT_OUT) FLAT_THREADS=$(FLAT_THREADS) FLAT_TOP_NETLIST=$(
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
   FLAT_SPEF_INSTANCES="$(FLAT_SPEF_INSTANCES)" sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# The SDC of each level and mode, as signoff/LEVEL.toml lists it
 define flat_session
-	FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CONFIG=signoff/$(1).toml FLAT_LIBS="$(FLAT_LIBS_$(3))" \
+	FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc \
+	  FLAT_LIBS="$(FLAT_LIBS_$(3))" \
 	  $(FLAT_STA) > $(FLAT_OUT)/$(1)_$(2)_$(3).log 2>&1 || true
 
 endef
@@ -58,9 +60,9 @@ FLAT_DEV := $(FLAT_OUT)/dev
 
 flat-dev:
 	mkdir -p $(FLAT_DEV)
-	FLAT_DB=$(FLAT_DEV_DB) FLAT_LIBS="$(FLAT_LIBS_slow)" FLAT_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  FLAT_NETLIST=$(FLAT_DEV)/vcn.v FLAT_SPEF=$(FLAT_DEV)/vcn_estimate.spef \
-	  openroad -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/flat_dev_inputs.tcl \
+	NETLIST_DB=$(FLAT_DEV_DB) NETLIST_LIBS="$(FLAT_LIBS_slow)" NETLIST_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  NETLIST_VERILOG=$(FLAT_DEV)/vcn.v NETLIST_SPEF=$(FLAT_DEV)/vcn_estimate.spef \
+	  openroad -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/write_netlist.tcl \
 	  > $(FLAT_DEV)/inputs.log 2>&1 || { tail -20 $(FLAT_DEV)/inputs.log; exit 1; }
 	$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) flat-timing FLAT_OUT=$(FLAT_DEV) \
 	  FLAT_TOP_NETLIST=$(FLAT_DEV)/vcn.v FLAT_TOP_SPEF=$(FLAT_DEV)/vcn_estimate.spef

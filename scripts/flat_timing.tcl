@@ -18,14 +18,13 @@ proc finish {report} {
   if {$::level ne "summary"} {
     say "  session time [expr {[clock seconds] - $::started}] s"
   }
+  set failed [llength $::failures]
   set handle [open $report w]
-  puts $handle [expr {[llength $::failures] ? "FAILED: [join $::failures {; }]" : "PASSED"}]
-  foreach line $::lines {
-    puts $handle $line
-  }
+  puts $handle [expr {$failed ? "FAILED: [join $::failures {; }]" : "PASSED"}]
+  puts $handle [join $::lines \n]
   close $handle
-  puts "[file tail $report]: [expr {[llength $::failures] ? "FAILED" : "PASSED"}]"
-  exit [expr {[llength $::failures] ? 1 : 0}]
+  puts "[file tail $report]: [expr {$failed ? "FAILED" : "PASSED"}]"
+  exit [expr {$failed > 0}]
 }
 
 proc ps {seconds} {
@@ -33,20 +32,18 @@ proc ps {seconds} {
 }
 
 # SUMMARY
-# Joins the session reports. A session that left no report, or one whose first
-# line is neither verdict, fails the summary.
+# A session that left no report, or one whose first line is neither verdict,
+# fails the summary.
 if {$level eq "summary"} {
   say "Flat timing of vcn, written by scripts/flat_timing.tcl from the session reports below"
   say "top $::env(FLAT_TOP_NETLIST) with $::env(FLAT_TOP_SPEF), tile $::env(FLAT_TILE_NETLIST) with $::env(FLAT_TILE_SPEF)"
   say "sessions: [join $::env(FLAT_SESSIONS) {, }]"
   foreach session $::env(FLAT_SESSIONS) {
-    set file $out/$session.txt
     set label [string map {vcn_tile_ "tile alone " vcn_ "flat " _ " "} $session]
-    if {![file readable $file]} {
+    if {[catch {open $out/$session.txt} handle]} {
       fail "$label left no report"
       continue
     }
-    set handle [open $file]
     set text [split [string trimright [read $handle]] \n]
     close $handle
     set verdict [lindex $text 0]
@@ -73,9 +70,9 @@ say "$mode, $corner corner, [expr {$level eq "vcn" ? "vcn flat" : "vcn_tile alon
 
 # INPUTS
 # A missing file ends the session here, since nothing after it could be timed.
-set netlists [list $::env(FLAT_TILE_NETLIST)]
 set tile_spef $::env(FLAT_TILE_SPEF)
-set inputs [list {*}$::env(FLAT_LIBS) $::env(FLAT_TILE_NETLIST) $tile_spef $::env(FLAT_CONFIG)]
+set netlists [list $::env(FLAT_TILE_NETLIST)]
+set inputs [list {*}$::env(FLAT_LIBS) $::env(FLAT_TILE_NETLIST) $tile_spef {*}$::env(FLAT_SDC)]
 if {$level eq "vcn"} {
   set top_spef $::env(FLAT_TOP_SPEF)
   set netlists [linsert $netlists 0 $::env(FLAT_TOP_NETLIST)]
@@ -90,25 +87,6 @@ foreach file $inputs {
   }
 }
 if {[llength $failures]} {
-  finish $report
-}
-
-# Modes and their SDC files, as the sign-off configuration lists them
-proc mode_sdc {config mode} {
-  set handle [open $config]
-  set text [read $handle]
-  close $handle
-  foreach table [lrange [split [string map {{[[mode]]} \x01} $text] \x01] 1 end] {
-    if {[regexp -line {^\s*name\s*=\s*"([^"]+)"} $table -> name] && $name eq $mode
-        && [regexp -line {^\s*sdc\s*=\s*\[(.*)\]\s*$} $table -> list]} {
-      return [regexp -all -inline {[^",\s]+} $list]
-    }
-  }
-  return {}
-}
-set sdc_files [mode_sdc $::env(FLAT_CONFIG) $mode]
-if {![llength $sdc_files]} {
-  fail "mode $mode not found in $::env(FLAT_CONFIG)"
   finish $report
 }
 
@@ -156,16 +134,6 @@ proc fields {line} {
   return [lsearch -all -inline -not -exact [split $line " \t"] {}]
 }
 
-proc spef_scale {words unit} {
-  set factors {FF 1e-15 PF 1e-12 NF 1e-9 OHM 1.0 KOHM 1e3 MOHM 1e6}
-  lassign $words -> value name
-  set name [string toupper $name]
-  if {![string is double -strict $value] || ![dict exists $factors $name]} {
-    error "unit not understood: [join $words]"
-  }
-  return [expr {$value * [dict get $factors $name] / $unit}]
-}
-
 proc spef_name {token map_name} {
   upvar 1 $map_name map
   if {[string index $token 0] ne "*"} {
@@ -178,9 +146,10 @@ proc spef_name {token map_name} {
   return "$map([string range $token 0 $colon-1])[string range $token $colon end]"
 }
 
-# The nets of a SPEF for which the command keep returns true, as a dict of
-# net name to {ports pins caps resistors}. Names are resolved through the name
-# map, caps are in pF and resistances in ohms.
+# The nets of a SPEF for which the lambda keep, given the net's ports and
+# pins, returns true, as a dict of net name to {ports pins caps resistors}.
+# Names are resolved through the name map. A coupling cap is grounded on
+# whichever of its nodes lies on the net, as read_spef does by default.
 proc spef_nets {file keep} {
   set handle [open $file]
   set text [read $handle]
@@ -188,18 +157,14 @@ proc spef_nets {file keep} {
   array set map {}
   set nets [dict create]
   set section header
-  set cap_scale 1.0
-  set res_scale 1.0
-  set formats {*DIVIDER / *DELIMITER : *BUS_DELIMITER {[]}}
+  set format {*C_UNIT 1PF *R_UNIT 1OHM *DIVIDER / *DELIMITER : *BUS_DELIMITER {[]}}
   foreach line [split $text \n] {
     set words [fields $line]
-    if {![llength $words]} continue
     set word [lindex $words 0]
     switch -- $word {
-      *C_UNIT { set cap_scale [spef_scale $words 1e-12]; continue }
-      *R_UNIT { set res_scale [spef_scale $words 1.0]; continue }
-      *DIVIDER - *DELIMITER - *BUS_DELIMITER {
-        if {[join [lrange $words 1 end] ""] ne [dict get $formats $word]} {
+      "" continue
+      *C_UNIT - *R_UNIT - *DIVIDER - *DELIMITER - *BUS_DELIMITER {
+        if {[join [lrange $words 1 end] ""] ne [dict get $format $word]} {
           error "$file: [join $words] is not supported"
         }
         continue
@@ -211,14 +176,11 @@ proc spef_nets {file keep} {
       *D_NET {
         set section net
         set name [spef_name [lindex $words 1] map]
-        set ports {}
-        set pins {}
-        set caps {}
-        set resistors {}
+        lassign {} ports pins caps resistors
         continue
       }
       *END {
-        if {[{*}$keep $name $ports $pins]} {
+        if {[apply $keep $ports $pins]} {
           dict set nets $name [list $ports $pins $caps $resistors]
         }
         set section between
@@ -230,40 +192,28 @@ proc spef_nets {file keep} {
         set map($word) [lindex $words 1]
       }
       *CONN {
-        set node [spef_name [lindex $words 1] map]
-        if {$word eq "*P"} {
-          dict set ports $node [lindex $words 2]
-        } else {
-          dict set pins $node [lindex $words 2]
-        }
+        dict set [expr {$word eq "*P" ? "ports" : "pins"}] [spef_name [lindex $words 1] map] [lindex $words 2]
       }
       *CAP {
-        set nodes {}
-        foreach token [lrange $words 1 end-1] {
-          lappend nodes [spef_name $token map]
+        set nodes [lmap token [lrange $words 1 end-1] {spef_name $token map}]
+        set own [lindex $nodes 0]
+        foreach node $nodes {
+          set colon [string last : $node]
+          if {[dict exists $ports $node] || [dict exists $pins $node]
+              || ($colon > 0 && [string range $node 0 $colon-1] eq $name)} {
+            set own $node
+            break
+          }
         }
-        lappend caps [list $nodes [expr {[lindex $words end] * $cap_scale}]]
+        lappend caps [list $own [lindex $words end]]
       }
       *RES {
         lassign $words -> first second value
-        lappend resistors [list [spef_name $first map] [spef_name $second map] [expr {$value * $res_scale}]]
+        lappend resistors [list [spef_name $first map] [spef_name $second map] $value]
       }
     }
   }
   return $nets
-}
-
-# A coupling cap is grounded on whichever of its nodes lies on the net, as
-# read_spef does by default.
-proc own_node {nodes name ports pins} {
-  foreach node $nodes {
-    set colon [string last : $node]
-    if {[dict exists $ports $node] || [dict exists $pins $node]
-        || ($colon > 0 && [string range $node 0 $colon-1] eq $name)} {
-      return $node
-    }
-  }
-  return [lindex $nodes 0]
 }
 
 proc add_cap {ground_name node value} {
@@ -271,63 +221,51 @@ proc add_cap {ground_name node value} {
   dict set ground $node [expr {([dict exists $ground $node] ? [dict get $ground $node] : 0.0) + $value}]
 }
 
-proc bus_key {name} {
-  return [string map {\\\[ \[ \\\] \]} $name]
-}
-
-proc tile_port_net {name ports pins} {
-  return [expr {[dict size $ports] > 0}]
-}
-
-proc top_tile_net {name ports pins} {
-  foreach pin [dict keys $pins] {
-    if {[lsearch -exact $::tiles [lindex [split $pin :] 0]] >= 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Writes every net of the top that reaches a tile pin, joined with the tile's
 # own piece behind each such pin. Returns the number of joined nets and of
 # tile pins that had no piece in the tile's SPEF.
 proc join_boundary_nets {top_spef tile_spef file} {
-  set tile_nets [spef_nets $tile_spef tile_port_net]
+  set tile_nets [spef_nets $tile_spef {{ports pins} {expr {[dict size $ports] > 0}}}]
   set by_port [dict create]
   dict for {name net} $tile_nets {
     foreach port [dict keys [lindex $net 0]] {
-      dict set by_port [bus_key $port] $name
+      dict set by_port [string map {\\\[ \[ \\\] \]} $port] $name
     }
   }
+  set touches_tile {{ports pins} {
+    foreach pin [dict keys $pins] {
+      if {[lindex [split $pin :] 0] in $::tiles} { return 1 }
+    }
+    return 0
+  }}
   set text [list {*SPEF "ieee 1481-1999"} {*DESIGN "vcn"} {*DATE ""} {*VENDOR ""} \
     {*PROGRAM "scripts/flat_timing.tcl"} {*VERSION ""} {*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"} \
     {*DIVIDER /} {*DELIMITER :} {*BUS_DELIMITER []} {*T_UNIT 1 NS} {*C_UNIT 1 PF} {*R_UNIT 1 OHM} {*L_UNIT 1 HENRY} ""]
   set joined 0
   set missing 0
-  dict for {name net} [spef_nets $top_spef top_tile_net] {
-    lassign $net ports pins caps resistors
+  dict for {name net} [spef_nets $top_spef $touches_tile] {
+    lassign $net ports pins caps wires
     set conn {}
     set ground [dict create]
-    set wires $resistors
     dict for {port direction} $ports {
       lappend conn "*P $port $direction"
     }
     foreach cap $caps {
-      add_cap ground [own_node [lindex $cap 0] $name $ports $pins] [lindex $cap 1]
+      add_cap ground {*}$cap
     }
 
     dict for {pin direction} $pins {
       lassign [split $pin :] instance port
-      if {[lsearch -exact $::tiles $instance] < 0} {
+      if {$instance ni $::tiles} {
         lappend conn "*I $pin $direction"
         continue
       }
-      if {[lsearch -exact $::annotated $instance] < 0 || ![dict exists $by_port [bus_key $port]]} {
+      set port [string map {\\\[ \[ \\\] \]} $port]
+      if {$instance ni $::annotated || ![dict exists $by_port $port]} {
         incr missing
         continue
       }
-      set piece [dict get $by_port [bus_key $port]]
-      lassign [dict get $tile_nets $piece] piece_ports piece_pins piece_caps piece_resistors
+      lassign [dict get $tile_nets [dict get $by_port $port]] piece_ports piece_pins piece_caps piece_resistors
       set rename [dict create]
       foreach piece_port [dict keys $piece_ports] {
         dict set rename $piece_port $pin
@@ -336,8 +274,8 @@ proc join_boundary_nets {top_spef tile_spef file} {
         lappend conn "*I $instance/$piece_pin $piece_direction"
       }
       foreach cap $piece_caps {
-        set node [own_node [lindex $cap 0] $piece $piece_ports $piece_pins]
-        add_cap ground [expr {[dict exists $rename $node] ? [dict get $rename $node] : "$instance/$node"}] [lindex $cap 1]
+        lassign $cap node value
+        add_cap ground [expr {[dict exists $rename $node] ? [dict get $rename $node] : "$instance/$node"}] $value
       }
       foreach resistor $piece_resistors {
         set ends {}
@@ -348,11 +286,7 @@ proc join_boundary_nets {top_spef tile_spef file} {
       }
     }
 
-    set total 0.0
-    foreach value [dict values $ground] {
-      set total [expr {$total + $value}]
-    }
-    lappend text "*D_NET $name [format %.6g $total]" *CONN {*}$conn *CAP
+    lappend text "*D_NET $name [format %.6g [tcl::mathop::+ 0.0 {*}[dict values $ground]]]" *CONN {*}$conn *CAP
     set index 0
     dict for {node value} $ground {
       lappend text "[incr index] $node [format %.6g $value]"
@@ -371,55 +305,13 @@ proc join_boundary_nets {top_spef tile_spef file} {
   return [list $joined $missing]
 }
 
-# Driver pins that report_parasitic_annotation lists, as nets without
-# parasitics and nets with parasitics on only part of their pins. A pin that
-# drives nothing is only counted (the clock tree's dummy loads leave their
-# outputs open), and a line not understood counts as a net without
-# parasitics.
-proc unannotated_nets {} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  set found [dict create bare {} partial {} open 0]
-  set kind bare
-  foreach line [split $text \n] {
-    if {$line eq "" || [regexp {^  \S} $line]} continue
-    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line -> partially]} {
-      set kind [expr {$partially eq "" ? "bare" : "partial"}]
-      continue
-    }
-    if {![regexp {^ (\S+)$} $line -> name]} {
-      dict lappend found bare "unread line: $line"
-      continue
-    }
-    set pin [sta::find_pin $name]
-    set loads 0
-    if {$pin ne "NULL"} {
-      set connected [$pin connected_pin_iterator]
-      while {[$connected has_next]} {
-        if {[[$connected next] is_load]} { incr loads }
-      }
-      $connected finish
-    }
-    if {$pin eq "NULL" || $loads} {
-      dict lappend found $kind $name
-    } else {
-      dict incr found open
-    }
-  }
-  return $found
-}
-
 # FLAT_SPEF_INSTANCES can name fewer copies than the netlist holds, which the
 # bad-input target uses to leave one tile without parasitics.
 if {[catch {
   if {$level eq "vcn"} {
-    set annotated $tiles
-    if {[info exists ::env(FLAT_SPEF_INSTANCES)] && [string trim $::env(FLAT_SPEF_INSTANCES)] ne ""} {
-      set annotated [fields $::env(FLAT_SPEF_INSTANCES)]
-    }
+    set annotated [expr {[string trim $::env(FLAT_SPEF_INSTANCES)] eq "" ? $tiles : [fields $::env(FLAT_SPEF_INSTANCES)]}]
     foreach tile $tiles {
-      if {[lsearch -exact $annotated $tile] >= 0} {
+      if {$tile in $annotated} {
         read_spef -path $tile $tile_spef
       } else {
         fail "$tile has no SPEF"
@@ -437,7 +329,36 @@ if {[catch {
   finish $report
 }
 
-set annotation [unannotated_nets]
+# Drivers that report_parasitic_annotation lists, on nets without parasitics
+# or with parasitics on part of their pins. A driver with no load is only
+# counted (the clock tree's dummy loads leave their outputs open), and a line
+# not understood counts as a net without parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [dict create bare {} partial {} open 0]
+set kind bare
+foreach line [split [sta::redirect_string_end] \n] {
+  if {$line eq "" || [regexp {^  \S} $line]} continue
+  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line -> partially]} {
+    set kind [expr {$partially eq "" ? "bare" : "partial"}]
+  } elseif {![regexp {^ (\S+)$} $line -> name]} {
+    dict lappend annotation bare "unread line: $line"
+  } else {
+    set loads 0
+    if {[set pin [sta::find_pin $name]] ne "NULL"} {
+      set connected [$pin connected_pin_iterator]
+      while {[$connected has_next]} {
+        incr loads [[$connected next] is_load]
+      }
+      $connected finish
+    }
+    if {$pin eq "NULL" || $loads} {
+      dict lappend annotation $kind $name
+    } else {
+      dict incr annotation open
+    }
+  }
+}
 foreach {kind text} {bare "nets without parasitics" partial "nets with parasitics on part of their pins"} {
   set names [lsort -unique [dict get $annotation $kind]]
   if {[llength $names]} {
@@ -464,11 +385,7 @@ foreach pin [get_pins -quiet -hierarchical */SE] {
 if {[llength $gate_enables]} {
   set_case_analysis 0 $gate_enables
 }
-foreach sdc $sdc_files {
-  if {![file readable $sdc]} {
-    fail "$sdc is missing"
-    finish $report
-  }
+foreach sdc $::env(FLAT_SDC) {
   if {[catch {source $sdc} message]} {
     fail "$sdc not read: [lindex [split $message \n] 0]"
     finish $report
@@ -486,51 +403,79 @@ foreach text $untimed {
   fail $text
 }
 
+# CLOCK REFERENCE
+# The SDC takes its port budgets from sign-off's at_mean_arrival. That averages
+# the clock arrival of every register clock pin in the session, each taken
+# midway between its early and late arrival, and makes the register nearest
+# the mean the reference pin. No database is loaded in sta, so no cell counts
+# as a macro: in the flat session the mean covers the spine and every register
+# of the eight tile copies, and alone it covers the tile's own. OpenSTA then
+# launches inputs and captures outputs at that pin's late arrival for setup and
+# its early arrival for hold.
+proc arrival {pin side} {
+  return [get_property $pin arrival_${side}_rise]
+}
+
+set references [dict create]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set clock [string range $key 0 [string first , $key]-1]
+  set pin $::clock_arrival::chosen($key)
+  dict set references $clock $pin
+  say [format "  %s: mean over every register %.1f ps, reference %s at %.1f ps (early %.1f, late %.1f)" \
+    $clock [mean_clock_arrival $clock] [get_full_name $pin] \
+    [expr {([arrival $pin min] + [arrival $pin max]) / 2}] [arrival $pin min] [arrival $pin max]]
+}
+
 # TIMING
 # The worst path on each side for a path filter, as a dict of max and min to
-# {slack startpoint endpoint path}, empty where no path exists. The path is
-# only valid until the next search.
+# {slack startpoint endpoint clock path}, empty where no path exists. The path
+# is only valid until the next search, which reading an arrival can start.
 proc worst {arguments} {
   set found [dict create max {} min {}]
   foreach path_end [find_timing_paths -path_delay min_max -group_path_count 1 {*}$arguments] {
     set side [$path_end min_max]
-    set slack [$path_end slack]
     set known [dict get $found $side]
-    if {[llength $known] && [lindex $known 0] <= $slack} continue
-    set start [get_full_name [[[$path_end path] start_path] pin]]
-    dict set found $side [list $slack $start [get_full_name [$path_end pin]] $path_end]
+    if {![llength $known] || [$path_end slack] < [lindex $known 0]} {
+      dict set found $side [list [$path_end slack] [[[$path_end path] start_path] pin] [$path_end pin] \
+        [get_name [$path_end target_clk]] $path_end]
+    }
   }
   return $found
 }
 
-proc totals {side} {
-  return [list [sta::worst_slack_cmd $side] [sta::total_negative_slack_cmd $side] [sta::endpoint_violation_count $side]]
+# Clock arrivals at the launching and the capturing register as the check
+# uses them, or at the clock's reference pin for a port
+proc clocks {side start end clock} {
+  set times {}
+  foreach pin [list $start $end] use [expr {$side eq "max" ? {max min} : {min max}}] {
+    if {[$pin is_top_level_port]} {
+      set pin [expr {[dict exists $::references $clock] ? [dict get $::references $clock] : "NULL"}]
+    } else {
+      set pin [sta::find_pin "[get_full_name [$pin instance]]/CLK"]
+    }
+    lappend times [expr {$pin eq "NULL" ? "?" : [format %.1f [arrival $pin $use]]}]
+  }
+  return [join $times " -> "]
 }
 
-# The tile alone is timed for the comparison of hold inside the tile. Its own
-# slack is judged by the tile's sign-off.
-set setup [totals max]
-set hold [totals min]
 set worst_paths [worst {}]
+set copies [expr {$level eq "vcn" ? " in [llength $tiles] tiles and the spine" : ""}]
+say "  [llength [get_cells -hierarchical *]] instances$copies, [llength $::env(FLAT_LIBS)] Liberty files, [join $::env(FLAT_SDC) { + }]"
 foreach check {setup hold} side {max min} {
-  set wns [lindex [set $check] 0]
+  set wns [sta::worst_slack_cmd $side]
+  say [format "  %-5s WNS %8s ps   TNS %10s ps   %d failing endpoints" $check [ps $wns] \
+    [ps [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]]
+  if {[llength [dict get $worst_paths $side]]} {
+    lassign [dict get $worst_paths $side] slack start end clock
+    say "        worst [get_full_name $start] -> [get_full_name $end], clock [clocks $side $start $end $clock] ps"
+  }
+
+  # The tile alone is timed for the comparison of hold inside the tile. Its
+  # own slack is judged by the tile's sign-off.
   if {$wns < 0 && $level eq "vcn"} {
-    fail "$check WNS [ps $wns] ps at [lindex [dict get $worst_paths $side] 2]"
+    fail "$check WNS [ps $wns] ps at [get_full_name $end]"
   }
 }
-
-set copies [expr {$level eq "vcn" ? " in [llength $tiles] tiles and the spine" : ""}]
-say "  [llength [get_cells -hierarchical *]] instances$copies, [llength $::env(FLAT_LIBS)] Liberty files, [join $sdc_files { + }]"
-foreach check {setup hold} {
-  lassign [set $check] wns tns count
-  say [format "  %-5s WNS %8s ps   TNS %10s ps   %d failing endpoints" $check [ps $wns] [ps $tns] $count]
-}
-set references {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $key ,] clock pin
-  lappend references "$clock at $pin"
-}
-say "  port budgets count from the mean clock arrival: [join $references {, }]"
 say "  [llength $gate_enables] clock gates with SE held at 0[expr {[llength $untimed] ? ", [join $untimed {, }]" : ", no register or endpoint untimed"}]"
 if {$level eq "vcn"} {
   say "  parasitics: tile SPEF on [llength $annotated] of [llength $tiles] tiles and the top SPEF,\
@@ -556,25 +501,28 @@ proc group {title arguments {optional 0}} {
     return
   }
   set paths {}
+  foreach side {max min} {
+    lappend paths {*}[lrange [dict get $found $side] 4 4]
+  }
+  sta::redirect_file_append_begin $::paths_file
+  sta::report_path_ends $paths
+  sta::redirect_file_end
+
   foreach side {max min} check {setup hold} {
-    set figures [dict get $found $side]
-    if {![llength $figures]} {
+    if {![llength [dict get $found $side]]} {
       if {!$optional} {
         fail "$title has no $check path"
       }
       say [format "  %-36s %-5s %9s" $title $check none]
       continue
     }
-    lassign $figures slack start end path
+    lassign [dict get $found $side] slack start end clock
     if {$slack < 0} {
       lappend ::negative [list $slack "$check $title"]
     }
-    say [format "  %-36s %-5s %9s  %s -> %s" $title $check [ps $slack] $start $end]
-    lappend paths $path
+    say [format "  %-36s %-5s %9s  %-17s %s -> %s" $title $check [ps $slack] [clocks $side $start $end $clock] \
+      [get_full_name $start] [get_full_name $end]]
   }
-  sta::redirect_file_append_begin $::paths_file
-  sta::report_path_ends $paths
-  sta::redirect_file_end
 }
 
 proc pins_of {pattern} {
@@ -585,26 +533,52 @@ proc pins_of {pattern} {
   return $pins
 }
 
-proc broadcast_bits {tile first last} {
-  set pins {}
-  for {set bit $first} {$bit <= $last} {incr bit} {
-    lappend pins {*}[pins_of "$tile/bcast_in\[$bit\]"]
+# HOLD INSIDE THE TILE
+# Register to register within one tile. The tile alone reads its own SDC, so
+# the change in each copy is what the top's clock tree and wiring add.
+proc inside_hold {owner from to} {
+  if {[catch {dict get [worst [list -from $from -to $to]] min} figures] || ![llength $figures]} {
+    fail "no hold path inside $owner"
+    return {}
   }
-  return $pins
+  return $figures
+}
+
+say ""
+if {$level eq "vcn_tile"} {
+  set figures [inside_hold vcn_tile [all_registers -clock_pins] [concat [all_registers -data_pins] [get_pins -quiet */ENA]]]
+  if {[llength $figures]} {
+    lassign $figures slack start end
+    say "  hold inside the tile: [ps $slack] ps, [get_full_name $start] -> [get_full_name $end]"
+  }
+  finish $report
+}
+
+# CLOCK ARRIVAL BY TILE
+# Each register's arrival midway between early and late, as the mean above
+# counts it. Registers outside the tiles are the spine's.
+set main_clock [dict get {func clk shift scan_clk} $mode]
+set arrivals [dict create]
+foreach pin [all_registers -clock $main_clock -clock_pins] {
+  if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+  set owner [lindex [split [get_full_name $pin] /] 0]
+  dict lappend arrivals [expr {$owner in $tiles ? $owner : "spine"}] [expr {([arrival $pin min] + [arrival $pin max]) / 2}]
+}
+say [format "  %-12s %9s %9s %9s %9s %9s" "$main_clock at" registers "mean ps" "min ps" "max ps" "range ps"]
+foreach owner [list {*}$tiles spine all] {
+  set times [expr {$owner eq "all" ? [concat {*}[dict values $arrivals]] : [dict get $arrivals $owner]}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  say [format "  %-12s %9d %9.1f %9.1f %9.1f %9.1f" $owner [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
 }
 
 # ENDPOINTS BY TILE
-# Register data pins and clock gate enables. Whatever lies outside the tiles
-# is the spine.
+# Register data pins and clock gate enables
 set endpoints [dict create]
-if {$level eq "vcn"} {
-  foreach pin [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */ENA]] {
-    set owner [lindex [split [get_full_name $pin] /] 0]
-    if {[lsearch -exact $tiles $owner] < 0} {
-      set owner spine
-    }
-    dict lappend endpoints $owner $pin
-  }
+foreach pin [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */ENA]] {
+  set owner [lindex [split [get_full_name $pin] /] 0]
+  dict lappend endpoints [expr {$owner in $tiles ? $owner : "spine"}] $pin
 }
 
 proc endpoints_of {owner} {
@@ -615,72 +589,46 @@ proc endpoints_of {owner} {
 # The broadcast reaches each tile through the feedthroughs of the tiles
 # between it and the spine, out to u_tile3 in the west and u_tile7 in the east.
 set negative {}
-if {$level eq "vcn"} {
-  say ""
-  say [format "  %-36s %-5s %9s  %s" "boundary paths" check "slack ps" "startpoint -> endpoint"]
-  foreach tile {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} {
-    group "broadcast into $tile" [list -through [pins_of $tile/bcast_in*] -to [endpoints_of $tile]]
-  }
-  foreach tile {u_tile3 u_tile7} {
-    group "hold bit 384 into $tile" [list -through [broadcast_bits $tile 384 384] -to [endpoints_of $tile]]
-  }
-  foreach tile {u_tile3 u_tile7} {
-    group "lane takes 352..383 into $tile" [list -through [broadcast_bits $tile 352 383] -to [endpoints_of $tile]]
-  }
-  group "lane_op_take ports into the spine" [list -from [get_ports lane_op_take*]]
-  group "register-file data into tiles" [list -from [get_ports {iss0_data* iss1_data*}]]
-  group "lane results into tiles" [list -from [get_ports lane_res_data*]]
-  group "tiles to ret_data" [list -to [get_ports ret_data*]]
-  group "tiles to lane operand ports" [list -to [get_ports {lane_op_data_a* lane_op_data_b*}]]
-  group "scan_in into tiles" [list -from [get_ports scan_in*] -through [pins_of u_tile*/scan_in*]]
-  group "tiles to scan_out" [list -through [pins_of u_tile*/scan_out*] -to [get_ports scan_out*]]
-
-  # No tile output is wired to the spine in this design, so an empty row is
-  # the expected result and not a failure.
-  set outputs [get_pins -quiet -filter "direction == output" u_tile*/*]
-  group "tile outputs into the spine" [list -through $outputs -to [endpoints_of spine]] 1
-
-  if {[llength $negative]} {
-    lassign [lindex [lsort -real -index 0 $negative] 0] slack title
-    fail "negative slack in [llength $negative] boundary rows, worst $title [ps $slack] ps"
-  }
-}
-
-# HOLD INSIDE THE TILES
-# Register to register within one tile. The tile alone reads its own SDC, so
-# the difference is what the top's clock tree and wiring add.
-proc inside_hold {owner} {
-  if {$owner eq "vcn_tile"} {
-    set from [all_registers -clock_pins]
-    set to [concat [all_registers -data_pins] [get_pins -quiet */ENA]]
-  } else {
-    set from [get_pins -quiet $owner/*/CLK]
-    set to [endpoints_of $owner]
-  }
-  if {[catch {dict get [worst [list -from $from -to $to]] min} figures] || ![llength $figures]} {
-    fail "no hold path inside $owner"
-    return {}
-  }
-  return $figures
-}
-
 say ""
-if {$level eq "vcn_tile"} {
-  set figures [inside_hold vcn_tile]
-  if {[llength $figures]} {
-    lassign $figures slack start end
-    say "  hold inside the tile: [ps $slack] ps, $start -> $end"
+say [format "  %-36s %-5s %9s  %-17s %s" "boundary paths" check "slack ps" "clock ps" "startpoint -> endpoint"]
+foreach tile $tiles {
+  group "broadcast into $tile" [list -through [pins_of $tile/bcast_in*] -to [endpoints_of $tile]]
+}
+foreach tile {u_tile3 u_tile7} {
+  group "hold bit 384 into $tile" [list -through [pins_of "$tile/bcast_in\[384\]"] -to [endpoints_of $tile]]
+}
+foreach tile {u_tile3 u_tile7} {
+  set takes {}
+  for {set bit 352} {$bit <= 383} {incr bit} {
+    lappend takes {*}[pins_of "$tile/bcast_in\[$bit\]"]
   }
-  finish $report
+  group "lane takes 352..383 into $tile" [list -through $takes -to [endpoints_of $tile]]
+}
+group "lane_op_take ports into the spine" [list -from [get_ports lane_op_take*]]
+group "register-file data into tiles" [list -from [get_ports {iss0_data* iss1_data*}]]
+group "lane results into tiles" [list -from [get_ports lane_res_data*]]
+group "tiles to ret_data" [list -to [get_ports ret_data*]]
+group "tiles to lane operand ports" [list -to [get_ports {lane_op_data_a* lane_op_data_b*}]]
+group "scan_in into tiles" [list -from [get_ports scan_in*] -through [pins_of u_tile*/scan_in*]]
+group "tiles to scan_out" [list -through [pins_of u_tile*/scan_out*] -to [get_ports scan_out*]]
+
+# No tile output is wired to the spine in this design, so an empty row is
+# the expected result and not a failure.
+group "tile outputs into the spine" [list -through [get_pins -quiet -filter "direction == output" u_tile*/*] \
+  -to [endpoints_of spine]] 1
+
+if {[llength $negative]} {
+  lassign [lindex [lsort -real -index 0 $negative] 0] slack title
+  fail "negative slack in [llength $negative] boundary rows, worst $title [ps $slack] ps"
 }
 
+# HOLD INSIDE EACH TILE COPY
 set alone ""
-set alone_report $out/vcn_tile_${mode}_$corner.txt
-if {[file readable $alone_report]} {
-  set handle [open $alone_report]
+if {![catch {open $out/vcn_tile_${mode}_$corner.txt} handle]} {
   regexp -line {^  hold inside the tile: (\S+) ps} [read $handle] -> alone
   close $handle
 }
+say ""
 if {$alone eq ""} {
   fail "no hold figure from the tile alone"
   say "  hold inside each tile, flat (no figure from the tile alone)"
@@ -688,11 +636,11 @@ if {$alone eq ""} {
   say "  hold inside each tile, flat, and its change from the tile alone ($alone ps)"
 }
 foreach tile $tiles {
-  set figures [inside_hold $tile]
+  set figures [inside_hold $tile [get_pins -quiet $tile/*/CLK] [endpoints_of $tile]]
   if {![llength $figures]} continue
   lassign $figures slack start end
   set change [expr {$alone eq "" ? "" : [format "%+.1f" [expr {[ps $slack] - $alone}]]}]
-  say [format "  %-8s %9s ps %8s ps  %s -> %s" $tile [ps $slack] $change $start $end]
+  say [format "  %-8s %9s ps %8s ps  %s -> %s" $tile [ps $slack] $change [get_full_name $start] [get_full_name $end]]
 }
 
 finish $report

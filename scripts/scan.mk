@@ -30,6 +30,10 @@ $(SCAN_CELLS):
 	  $(foreach lib,$(SCAN_SEQUENTIAL),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
+# TRACE
+# The trace reads the netlists in Yosys against the same Liberty files.
+SCAN_TRACE = $(PYTHON) scripts/scan_chains.py --liberty $(SCAN_LIBERTY) $(SCAN_SEQUENTIAL)
+
 # FLUSH
 # $(1) build folder, $(2) netlists, $(3) expectations, $(4) Verilator options.
 # Verilator builds at -O0: the bench runs well under a second, and compiling
@@ -48,7 +52,7 @@ endef
 # TILE
 scan-tile: $(SCAN_CELLS)
 	mkdir -p $(SCAN_BUILD)/vcn_tile
-	$(PYTHON) scripts/scan_chains.py --level vcn_tile --list $(SCAN_BUILD)/vcn_tile/scan_chains.txt \
+	$(SCAN_TRACE) --level vcn_tile --list $(SCAN_BUILD)/vcn_tile/scan_chains.txt \
 	  --expect $(SCAN_BUILD)/vcn_tile/flush_expect.txt $(SCAN_TILE_NETLIST)
 	$(call scan_flush,$(SCAN_BUILD)/vcn_tile,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/vcn_tile/flush_expect.txt)
 
@@ -60,10 +64,10 @@ SCAN_TOP_SOURCE = $(if $(SCAN_TOP_DB),$(SCAN_BUILD)/vcn/vcn_from_db.v,$(SCAN_TOP
 
 scan-top: $(SCAN_CELLS)
 	mkdir -p $(SCAN_BUILD)/vcn
-	$(if $(SCAN_TOP_DB),SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$(SCAN_TOP_SOURCE) \
-	  openroad -no_init -no_splash -exit scripts/scan_netlist.tcl > $(SCAN_BUILD)/vcn/netlist.log 2>&1 \
+	$(if $(SCAN_TOP_DB),NETLIST_DB=$(SCAN_TOP_DB) NETLIST_VERILOG=$(SCAN_TOP_SOURCE) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl > $(SCAN_BUILD)/vcn/netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_BUILD)/vcn/netlist.log; exit 1; })
-	$(PYTHON) scripts/scan_chains.py --level vcn --list $(SCAN_BUILD)/vcn/scan_chains.txt \
+	$(SCAN_TRACE) --level vcn --list $(SCAN_BUILD)/vcn/scan_chains.txt \
 	  --expect $(SCAN_BUILD)/vcn/flush_expect.txt $(SCAN_TOP_SOURCE) $(SCAN_TILE_NETLIST)
 	$(call scan_flush,$(SCAN_BUILD)/vcn,$(SCAN_TILE_NETLIST) $(SCAN_TOP_SOURCE),$(SCAN_BUILD)/vcn/flush_expect.txt,\
 	  --hierarchical -DFLUSH_TOP tests/scan_flush.vlt)
@@ -73,32 +77,31 @@ scan-top: $(SCAN_CELLS)
 # In the first, one flop's scan input is moved onto scan_en: the trace must
 # report the broken chain, and the flush, measured against the chain list of
 # the intact netlist, must see that chain fail. In the second, a chain's head
-# buffer is connected by position, which the trace does not read, so it must
-# fail rather than skip it.
+# buffer is a cell that no Liberty file defines, so the trace must fail on
+# reading it rather than skip it.
 SCAN_BAD := $(SCAN_BUILD)/bad
 
 scan-bad-input: $(SCAN_CELLS)
 	mkdir -p $(SCAN_BAD)
-	$(PYTHON) scripts/scan_chains.py --level vcn_tile --list $(SCAN_BAD)/intact_chains.txt \
+	$(SCAN_TRACE) --level vcn_tile --list $(SCAN_BAD)/intact_chains.txt \
 	  --expect $(SCAN_BAD)/intact_expect.txt $(SCAN_TILE_NETLIST) > $(SCAN_BAD)/intact_trace.txt \
 	  || { cat $(SCAN_BAD)/intact_trace.txt; exit 1; }
 	sed -f tests/cases/scan_broken_chain.sed $(SCAN_TILE_NETLIST) > $(SCAN_BAD)/vcn_tile_broken.v
 	! cmp -s $(SCAN_TILE_NETLIST) $(SCAN_BAD)/vcn_tile_broken.v
 	grep -q 'SI(scan_en)' $(SCAN_BAD)/vcn_tile_broken.v
-	! $(PYTHON) scripts/scan_chains.py --level vcn_tile --list $(SCAN_BAD)/broken_chains.txt \
+	! $(SCAN_TRACE) --level vcn_tile --list $(SCAN_BAD)/broken_chains.txt \
 	  $(SCAN_BAD)/vcn_tile_broken.v > $(SCAN_BAD)/broken_trace.txt
 	cat $(SCAN_BAD)/broken_trace.txt
 	grep -q '^FAILED SI of .* is fed from port scan_en' $(SCAN_BAD)/broken_trace.txt
 	grep -q '^FAILED chain [0-7] breaks after' $(SCAN_BAD)/broken_trace.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-bad-flush
 	grep -q '^FLUSH FAIL chain [0-7]: .* at no length' $(SCAN_BAD)/flush.txt
-	sed -f tests/cases/scan_unparsed_chain.sed $(SCAN_TILE_NETLIST) > $(SCAN_BAD)/vcn_tile_unparsed.v
-	! cmp -s $(SCAN_TILE_NETLIST) $(SCAN_BAD)/vcn_tile_unparsed.v
-	! $(PYTHON) scripts/scan_chains.py --level vcn_tile --list $(SCAN_BAD)/unparsed_chains.txt \
-	  $(SCAN_BAD)/vcn_tile_unparsed.v > $(SCAN_BAD)/unparsed_trace.txt
-	cat $(SCAN_BAD)/unparsed_trace.txt
-	grep -q '^FAILED statement not understood' $(SCAN_BAD)/unparsed_trace.txt
-	grep -q '^FAILED SI of .* statement not understood' $(SCAN_BAD)/unparsed_trace.txt
+	sed -f tests/cases/scan_unknown_cell.sed $(SCAN_TILE_NETLIST) > $(SCAN_BAD)/vcn_tile_unknown.v
+	! cmp -s $(SCAN_TILE_NETLIST) $(SCAN_BAD)/vcn_tile_unknown.v
+	! $(SCAN_TRACE) --level vcn_tile --list $(SCAN_BAD)/unknown_chains.txt \
+	  $(SCAN_BAD)/vcn_tile_unknown.v > $(SCAN_BAD)/unknown_trace.txt
+	cat $(SCAN_BAD)/unknown_trace.txt
+	grep -q "^FAILED netlists not read by yosys: .*BUFx2_ASAP7_75t_X' referenced" $(SCAN_BAD)/unknown_trace.txt
 
 .PHONY: scan-bad-flush
 scan-bad-flush:

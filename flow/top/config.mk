@@ -45,7 +45,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 # floorplan.mk is written by floorplan.py from the tile's LEF.
 -include $(TOP_BUILD)/floorplan/floorplan.mk
 export FLOORPLAN_SETTINGS = $(TOP_BUILD)/floorplan/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/../scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
 # The macro placer then finds every tile fixed and places nothing, but it
 # still checks that each tile with its halo fits the core height.

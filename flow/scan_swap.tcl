@@ -1,8 +1,9 @@
 # SCAN FLOP SWAP
-# Each DFFHQN of the spine becomes its SDFH twin. The reset synchronizer
-# stages keep their asynchronous flops, which have no scan twin. Until the
-# chains are stitched after global placement, each scan input takes its own
-# flop's output, which adds no pull to the placer.
+# OpenROAD's scan_replace crashes on ASAP7, so each DFFHQN is replaced by its
+# SDFH twin here. The twin has only QN as well, so every chain inverts. The
+# spine's reset synchronizer stages keep their asynchronous flops, which have
+# no scan twin. Until the chains are stitched after global placement, each
+# scan input takes its own flop's output, which adds no pull to the placer.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -18,6 +19,9 @@ foreach inst [$block getInsts] {
   }
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL)$} $master -> drive flavour]} continue
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 902 "No scan twin for $master"
+  }
 
   set clock_net [[$inst findITerm CLK] getNet]
   set data_net [[$inst findITerm D] getNet]
@@ -41,6 +45,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $left]} {
-  utl::error FLW 940 "[llength $left] flops have no scan twin, first [lindex $left 0]"
+  utl::error FLW 903 "[llength $left] flops have no scan twin, first [lindex $left 0]"
 }
-utl::info FLW 941 "Swapped $swapped flops for scan flops, kept [llength $kept] synchronizer stages"
+utl::info FLW 904 "Swapped $swapped flops for scan flops, kept [llength $kept] synchronizer stages"
