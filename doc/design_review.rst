@@ -58,7 +58,9 @@ run that covers it. Rows R12 and R13 come from a second reading of the plan.
        from 2 to 6 can feed at 0.9 groups per cycle. The conflict is an open
        item.
      - bench latency assertion (seven cycles plus the cycles held); figure
-       ``max_forward_cycles`` from run ``mixed``, a listed miss above nine
+       ``max_forward_cycles`` from run ``mixed``, a listed miss above nine;
+       run r14 (three ways of reserving slots at acceptance in the reference
+       model, ``model/tests/test_forward_latency.py``)
    * - R5
      - Ready outputs rise before the tiles leave reset, so the first group is
        cleared by the tiles' late reset. A grant register reset to zero would
@@ -97,15 +99,16 @@ run that covers it. Rows R12 and R13 come from a second reading of the plan.
      - Bump columns alternate rails on a 50 um grid with 20 um pads, each
        column has M9 straps of its own net, each strap under a pad gets a
        source point, and the 2.5% budget is split as 0.5% tile and 2.0% top.
-     - sign-off ``ir`` at both levels on the power-virus activity; the
-       per-instance IR map
+     - sign-off ``ir`` at both levels on the power-virus activity; ``make
+       ir-map``, ``make ir-flat`` and ``make ir-virus`` (runs r15 and r16)
    * - R10
      - A tile sized at 52% before hold buffers, clock tree and repair lands at
        56 to 64% after routing.
      - medium
      - The tile is sized so that the routed tile lands at 52%, confirmed at the
        first synthesis.
-     - utilization and channel script at placement and after routing
+     - ``make -C flow tile-figures`` and ``top-figures`` after routing
+       (runs r09 and r16)
    * - R11
      - Cell ceilings at twice the estimate let a much larger design pass the
        size check.
@@ -135,5 +138,6 @@ run that covers it. Rows R12 and R13 come from a second reading of the plan.
      - The per-instance IR map is built from one flat run, with the tile's
        extracted grid and located power-virus cell currents placed eight times
        under the top mesh, and held to 2.5% on each rail at 1.0 times the
-       power-virus power. Not built yet, because no routed tile exists.
-     - flat IR run of the per-instance map (open)
+       power-virus power.
+     - ``make ir-flat`` at 1.0 times against 2.5% and ``make ir-virus`` at
+       1.2 times against 3% (runs r13, r15 and r16)

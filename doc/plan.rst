@@ -318,16 +318,45 @@ Clock gates are ICG cells behind one wrapper, with their test enable on
 The trunk is a balanced tree of BUFx12 fixed in the clock strip: a root at the
 die's centre, one buffer halfway to each side, one at the middle of each side's
 four tile pins and one between each pair of pins. The row is symmetric about
-the centre, so every tile pin is reached over the same buffers and wire. The
-spine's registers hang on a tap beside ``u_tile0``'s pin, on that pin's net, so
-the spine's tree starts where the tiles' trees start at every corner. A tap
-taken at the root instead and delayed by buffers to meet the tiles at the slow
-corner left the spine 50 to 70 ps early at the fast corner, because buffers
-speed up more than the trunk's wires, and the top's lane inputs then needed
-hold buffers at 1,773 tile pins. The spine's tree and ``axi_clk``'s tree are
-built by the tree builder, and ``axi_clk`` is delayed at its root by BUFx12
-until its registers' mean arrival is within about 10 ps of the tiles',
-averaged over the slow and fast corners.
+the centre, so every tile pin is reached over the same buffers and the same
+length of wire. The spine's registers hang on a tap beside ``u_tile0``'s pin,
+on the west side's net, so the spine's tree starts after the same root, half
+and side buffers as the western tiles'. Three BUFx12 at the tap then meet the
+tiles' registers within 1 ps at both corners (504.2 and 320.8 ps against 503.4
+and 319.9 ps after the tree, trial on the r09 views). A tap taken at the root
+and delayed by buffers meets one corner only, because buffers speed up more
+than the trunk's wires from SS to FF: twelve of them left the spine 22 ps late
+at SS and 8 ps early at FF. Until run r13 the tap hung on the innermost west
+pair's net, whose two tiles it made the latest. The spine's tree and
+``axi_clk``'s tree are built by the tree builder, and ``axi_clk`` is delayed
+at its root by BUFx12 until its registers' mean arrival is within about 10 ps
+of the tiles', averaged over the slow and fast corners.
+
+The tree is balanced on placement estimates. Routed, the trunk of r13 reached
+the tile pins 22.9 ps apart at SS and 18.2 ps at FF: its nets run on M2 to M4
+(2 to 3.7 kOhm each), the west half's wire came out 10% longer than the east
+half's, and the inner pairs' branches 8 ps slower than the outer ones. The
+routed top therefore gets a trunk ECO. The spine counts as a ninth sink, at
+its registers' mean arrival less the tile's insertion, and the buffers between
+the latest sink and the root are swapped to their SLVT twins while that
+narrows the spread of the nine, summed over SS and FF. The twins have the same
+footprint and pins, so no wire changes. On a copy of r13, three swaps took the
+tile pins from 22.9 to 4.4 ps apart at SS.
+
+The port budgets count from the mean clock arrival at the level's registers.
+Sign-off takes that mean over the registers it sees, which at the top are the
+spine's, and the flat timing takes it over every register, the tiles'
+included. The trunk ECO keeps the spine at the tiles' mean, so the two
+references agree to within the ECO's spread.
+
+Inside the tile the spread of clock arrival (230 to 331 ps at SS in r09, 236
+to 326 ps in the 383-row tile) comes from the clock gates. The forward and
+return stages sit behind eleven gates of their own, and every bank entry
+behind a gate of its own (128 of them, four to eight flops each). The tree
+builder gives each entry's gated net two levels of BUFx12 and puts delay
+buffers above the banks' gates to balance them against the stage gates, which
+overshoots: the latest flops are bank entries at the far end of a leaf with
+three delay buffers above it.
 
 Resets
 ------
