@@ -13,20 +13,28 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # 2 to 3 mV under the power virus, and the 5.3 um east of the last strap,
 # where the broadcast output buffers sit, dropped 10.5 mV (1.5%).
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 pairs are centred in the core's height. With the first pair 0.37 um
+# above the south edge, the 383-row tile kept 5.2 um of rows above its last
+# VDD strap and dropped 0.550% there (limit 0.5%), where one more pair fits.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set height [expr {double([$core dy]) / $micron}]
+set pair_height [expr {2 * 0.288 + 0.096}]
+set pairs [expr {floor(($height - $pair_height) / 5.4)}]
+set m6_offset [format %.3f [expr {($height - 5.4 * $pairs - $pair_height) / 2 + 0.144}]]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 
 # BENES ROWS
 # The rows between the two register bands hold the Benes stages, where the
 # switching current is densest. A second set of M6 straps halves the pitch
 # there.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set micron [$block getDbUnitsPerMicron]
 set south_top [[lindex [[$block findRegion south_registers] getBoundaries] 0] yMax]
 set north_bottom [[lindex [[$block findRegion north_registers] getBoundaries] 0] yMin]
 set first [expr {double($south_top - [$core yMin]) / $micron}]
 set last [expr {double($north_bottom - [$core yMin]) / $micron}]
-set offset [expr {3.213 + 5.4 * ceil(($first - 3.213) / 5.4)}]
+set between [expr {$m6_offset + 2.7}]
+set offset [expr {$between + 5.4 * ceil(($first - $between) / 5.4)}]
 set count [expr {int(floor(($last - 0.672 - $offset) / 5.4)) + 1}]
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $offset -number_of_straps $count
 
