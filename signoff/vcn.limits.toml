@@ -67,3 +67,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mixed_groups_per_cycle"
 min = 0.9
+
+# outline at RTL freeze: eight tiles at 52% utilization, spine, channels and
+# whole bump cells, with the tiles' row pair of headroom
+[[goal]]
+figure = "die_area_um2"
+max = 89400

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the tile at 52% utilization, one row pair of headroom
+[[goal]]
+figure = "die_area_um2"
+max = 8260
