@@ -2,9 +2,9 @@
 # The tree's balance rests on placement estimates, but the routed trunk in run
 # r13 brought the tile pins 23 ps apart at SS, and its west side 10 ps late.
 # Here the spine counts as a ninth sink, at its registers' mean arrival less
-# the tile's own insertion. The buffers between the latest sink and the root
-# are swapped to their SLVT twins while that narrows the spread of the nine,
-# summed over SS and FF. The delay buffers of axi_clk follow, until its
+# the tile's own insertion. The buffers between the sinks and the root are
+# swapped to their SLVT twins while that brings the nine nearer their mean,
+# at SS and FF. The delay buffers of axi_clk follow, until its
 # registers meet the tiles' mean again. A twin has the same footprint and
 # pins, so no cell moves and no wire changes, and the final report and GDS
 # are simply written again.
@@ -45,9 +45,18 @@ proc spread {corner arrivals} {
   return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
 }
 
-proc spreads {} {
+# Root mean square of the sinks' distance from their mean, summed over SS
+# and FF
+proc deviation {} {
   set arrivals [sink_arrivals]
-  return [expr {[spread slow $arrivals] + [spread fast $arrivals]}]
+  set total 0.0
+  foreach corner {slow fast} {
+    set times [lmap {sink arrival} $arrivals {dict get $arrival $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set squares [lmap time $times {expr {($time - $mean) ** 2}}]
+    set total [expr {$total + sqrt([tcl::mathop::+ {*}$squares] / [llength $times])}]
+  }
+  return $total
 }
 
 proc report_sinks {label} {
@@ -115,36 +124,39 @@ report_sinks Before
 set swapped {}
 
 # TRUNK
-# The latest sink at SS has its path tried buffer by buffer, and the swap
-# that narrows the two corners' spreads most is kept. The search ends when no
-# swap narrows them by 0.5 ps.
-while {1} {
-  set arrivals [sink_arrivals]
-  set latest ""
-  dict for {sink arrival} $arrivals {
-    if {$latest eq "" || [dict get $arrival slow] > [dict get $arrivals $latest slow]} {
-      set latest $sink
+# Every buffer between a sink and the root is tried, and the swap that brings
+# the sinks nearest their mean is kept. The search ends when no swap narrows
+# the deviation by 0.2 ps. Run r17 first took only the latest sink's path and
+# the spread of the nine: that stopped with u_tile4 and u_tile5 15 ps after
+# the spine and their lane operand outputs 2.2 ps short of setup at SS.
+set candidates {}
+foreach sink [dict keys [sink_arrivals]] {
+  foreach inst [sink_path $sink] {
+    if {$inst ni $candidates} {
+      lappend candidates $inst
     }
   }
-  set now [spreads]
+}
+while {1} {
+  set now [deviation]
   set best ""
-  set best_spread [expr {$now - 0.5}]
-  foreach inst [sink_path $latest] {
+  set best_deviation [expr {$now - 0.2}]
+  foreach inst $candidates {
     set master [$inst getMaster]
     set other [twin $inst]
     if {$other eq "NULL"} continue
     $inst swapMaster $other
-    set trial [spreads]
+    set trial [deviation]
     $inst swapMaster $master
-    if {$trial < $best_spread} {
+    if {$trial < $best_deviation} {
       set best $inst
-      set best_spread $trial
+      set best_deviation $trial
     }
   }
   if {$best eq ""} break
   lappend swapped [list $best [$best getMaster]]
   $best swapMaster [twin $best]
-  utl::info FLW 974 [format "%s to SLVT: spreads at SS and FF %.1f to %.1f ps" [$best getName] $now $best_spread]
+  utl::info FLW 974 [format "%s to SLVT: deviation at SS and FF %.1f to %.1f ps" [$best getName] $now $best_deviation]
 }
 report_sinks After
 
