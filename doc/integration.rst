@@ -1,15 +1,15 @@
 Pordoi-VCN integration notes
 ============================
 
-Pordoi-VCN is delivered as one hard block, ``vcn``, 750.06 x 118.53 um in
-ASAP7 (r13). It holds eight hardened ``vcn_tile`` instances in one row with the
+Pordoi-VCN is delivered as one hard block, ``vcn``, 750.06 x 119.07 um in
+ASAP7 (r17). It holds eight hardened ``vcn_tile`` instances in one row with the
 shared control in a spine between ``u_tile0`` and ``u_tile4``. The ports and
 registers are specified in the interface note (Pordoi-VCN interface). These
 notes list the views we hand over and what the chip must provide around the
 block.
 
-Every figure names the run that gave it. Figures of runs r13 (top) and r09
-(tile) come from the current databases, and the release run will replace them.
+Every figure names the run that gave it. Release 1.0 is built by run r17;
+figures of earlier runs say so.
 
 Hand-off views
 --------------
@@ -142,7 +142,7 @@ Both clock pins are on the north edge over the spine (``clk`` at x = 398.7 um,
 100 MHz shift clock.
 
 The block's insertion from each pin to its registers, through the tiles'
-views, is measured by ``make -C flow top-clock-report`` (r13):
+views, is measured by ``make -C flow top-clock-report`` (r17):
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +153,12 @@ views, is measured by ``make -C flow top-clock-report`` (r13):
      - FF
    * - ``clk``
      - 590 ps, skew 100 ps
-     - 419.8 to 541.6 ps, skew 95.2 ps
-     - 265.9 to 348.8 ps, skew 65.9 ps
+     - 421.2 to 536.4 ps, skew 88.6 ps
+     - 263.5 to 349.3 ps, skew 68.9 ps
    * - ``axi_clk``
      - 700 ps, skew 100 ps
-     - 481.8 to 545.1 ps, skew 1.7 ps
-     - not reported in r13
+     - 449.2 to 508.2 ps, skew 1.9 ps
+     - 283.5 to 320.4 ps, skew 2.2 ps
 
 Port budgets
 ------------
@@ -208,7 +208,7 @@ period of the ready's clock, with no hold check: 937.5 ps to the readies on
 assumed driven by a ``BUFx2_ASAP7_75t_L`` or stronger, and every output to see
 10 fF. Each port has a buffer of its own inside the block.
 
-Sign-off's mean arrivals at the top's registers (r13):
+Sign-off's mean arrivals at the top's registers (r17):
 
 .. list-table::
    :header-rows: 1
@@ -218,19 +218,19 @@ Sign-off's mean arrivals at the top's registers (r13):
      - TT
      - FF
    * - ``clk``
-     - 481.6 ps
-     - 372.2 ps
-     - 309.0 ps
+     - 469.7 ps
+     - 363.9 ps
+     - 302.6 ps
    * - ``axi_clk``
-     - 513.3 ps
-     - 383.1 ps
-     - 309.6 ps
+     - 478.5 ps
+     - 365.5 ps
+     - 301.8 ps
 
 The budgets assume that the register file's and the lanes' registers are
 clocked at that same mean arrival. The requirement gives their insertion as
 590 ps on ``clk`` and 700 ps on ``axi_clk`` from the point that also feeds
-the block's pins, and the block's mean arrival lies below that (108 ps less
-on ``clk`` at SS, r13). The chip must either delay the block's clock pins by
+the block's pins, and the block's mean arrival lies below that (120 ps less
+on ``clk`` at SS, r17). The chip must either delay the block's clock pins by
 the difference, or count it in its own timing of these ports. Left in place,
 it is lost from the setup budget of the block's inputs and from the hold
 margin at the partners' inputs.
@@ -291,8 +291,8 @@ pads). Under each pad column the block has five M9 straps of that rail,
 1.6 um wide on a 4 um pitch, and sign-off feeds the grid from one point on
 each strap under each pad. The chip's bump array must therefore line up with
 the block's origin to a multiple of 50 um in both directions, with the same
-column phase. The north edge lies 43.5 um beyond the last pad row, and the
-worst VSS drop of every tile instance lies along it (r13).
+column phase. The north edge lies 44.1 um beyond the last pad row, and the
+worst VSS drop of every tile instance lies along it (r17).
 
 Static drop is held to 3% per rail at 1.2 times the power-virus power, which
 is 2.5% at its own power, shared as 0.5% inside the tile and 2.0% at the top.
@@ -306,23 +306,23 @@ pads and the package are the chip's.
      - value
      - run
    * - power-virus power, TT
-     - 256.6 mW, of which the eight tiles 231.5 mW (28.9 mW each)
-     - r13, r09
+     - 257.7 mW, of which the eight tiles 232.8 mW (29.1 mW each)
+     - r17
    * - current in each rail
-     - 367 mA (440 mA at 1.2 times)
-     - from r13
+     - 368 mA (442 mA at 1.2 times)
+     - from r17
    * - mean current per pad
-     - VDD 22.9 mA, VSS 26.2 mA (27.5 and 31.4 mA at 1.2 times)
-     - from r13
+     - VDD 23.0 mA, VSS 26.3 mA (27.6 and 31.6 mA at 1.2 times)
+     - from r17
    * - top drop (limit 2.0%)
-     - VDD 1.72%, VSS 1.86%
-     - r13
+     - VDD 1.69%, VSS 1.83%
+     - r17
    * - tile drop (limit 0.5%)
-     - VDD 0.486%, VSS 0.38%
-     - r09
+     - VDD 0.520%, VSS 0.31% (VDD open, see the README)
+     - r17
    * - flat run per instance (limit 2.5%)
-     - VSS 2.043% (``u_tile1``, ``u_tile2``), VDD 1.951% (``u_tile0``)
-     - r13
+     - VSS 1.991% (``u_tile5``), VDD 1.877% (``u_tile0``)
+     - r17
 
 Test
 ----
@@ -378,9 +378,9 @@ functional and shift modes only, so capture is not timed.
      - ``axi_clk``
      - 54
 
-The chain lengths are those of r13 and r09, and a full load takes 580 shift
+The chain lengths are those of r17, and a full load takes 580 shift
 cycles. The chain lists give each chain's order from position 1, next to
 ``scan_in``, with each flop's clock, clock gate and parity. The kit's scan flops have only an inverted output, so every flop
 inverts. A chain of odd length (64 and 65) delivers its input inverted at
 ``scan_out``. The project's flush passed through all 72 chains in 836 cycles
-(r13).
+(r17).

@@ -517,6 +517,30 @@ and of any two offsets at most 46 of the 64 switches of stages 6 to 9 differ.
 Stages 1 to 4 reach 45 of their 64 possible flips in the chosen sequence, which
 is where the remaining gap lies.
 
+Sign-off's power check runs the bench's ``power_virus`` on each level's final
+netlist and averages its activity over the whole run, from time zero to its
+end (3,067.7 ns at the tile, 3,073.4 ns at the top), reset and drain
+included. The bench's steady window (``FIGURE power_window_start_ns`` and
+``power_window_end_ns``) is 209.6 to 3,023.6 ns, so the steady power is at
+most 1.092 times the figure used. ``make activity`` checks the per-cell power
+tables that the IR runs read and prints the flips the netlist run reached.
+
+.. list-table:: Power-virus power at TT (run r17)
+   :header-rows: 1
+
+   * - level
+     - switch flips per cycle
+     - power
+     - at 1.2 times
+   * - ``vcn_tile``
+     - 214 (bound 231)
+     - 29.09 mW
+     - 34.91 mW
+   * - ``vcn``, eight tiles included
+     - 214
+     - 257.66 mW
+     - 309.19 mW
+
 Throughput by depth
 ~~~~~~~~~~~~~~~~~~~
 
@@ -654,12 +678,13 @@ Floorplan
 Tile
 ~~~~
 
-The tile's core is 76.032 x 102.87 um (1,408 sites by 381 rows) and its die
-78.192 x 105.03 um. The scan netlist has 3,332 um2 of cells (the synthesized
-2,994 um2 plus the larger scan flops). The first two routed tiles grew 19% and
-21% from the scan netlist, with 2,200 to 2,850 hold buffers, and landed at
-53.1% and 52.3% (runs r06 and r07), so we allow 22%, and the routed tile lands
-at 3,332 x 1.22 / 0.52 = 7,818 um2, which gives 381 rows at 76 um. The width
+The tile's core is 76.032 x 103.41 um (1,408 sites by 383 rows) and its die
+78.192 x 105.57 um. The scan netlist has 3,332 um2 of cells (the synthesized
+2,994 um2 plus the larger scan flops). The routed tiles grew 19% to 22.1% from
+the scan netlist, with 2,200 to 2,850 hold buffers, and landed at 53.1%, 52.3%
+and 52.02% (runs r06, r07 and r09), so we allow 22.5%, and the routed tile
+lands at 3,332 x 1.225 / 0.52 = 7,850 um2, which gives 383 rows at 76 um
+(51.95% in run r17). The width
 follows the plan. The pins alone would fit in about 37 um.
 
 The 32 element columns run east to west. The column of element ``e`` is formed
@@ -686,7 +711,7 @@ total wire. An order with the distance-16 pairs adjacent would make stages 4 to
 Top
 ~~~
 
-The die is 750.06 x 118.53 um: two end margins of 21.87 um, eight tiles of
+The die is 750.06 x 119.07 um: two end margins of 21.87 um, eight tiles of
 78.192 um, eight channels of 3.996 um and a spine of 48.816 um. The width is
 rounded up to a whole number of 50 um bump cells, which the end margins take,
 so that the outer pad columns (VDD at x = 25 and 725 um) stand over the end

@@ -207,3 +207,36 @@ Function runs under the sign-off command, at commit 0883505 (RTL):
      - pass; mutants 28 of 30 and 20 of 20 in control logic; survivors 3 and
        18 change only switches that carry inactive elements, which no port
        shows
+   * - r15
+     - c502d83
+     - vcn
+     - power-virus IR map per tile instance at 1.2 times power, on r13 and r09
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r15_ir_virus.rst
+   * - r16
+     - 34ffba7
+     - vcn_tile, vcn
+     - 383-row tile and trunk ECO; tile sign-off failed ir (0.550%), top passed all else
+     - +5.4 / +13.7
+     - 0
+     - +0.9 / +10.2 (FF)
+     - 0
+     - 0
+     - 4,025 / 3,840
+     - r16_closure.rst
+   * - r17
+     - b9525ff, ccdea7a
+     - vcn_tile, vcn
+     - release 1.0: tile SIGNOFF OPEN (ir), top SIGNOFF OPEN (levels, from the tile)
+     - +5.2 / +5.9
+     - 0
+     - +6.2 / +9.1 (FF)
+     - 0
+     - 0
+     - 4,045 / 3,831
+     - r17_release.rst

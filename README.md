@@ -9,54 +9,129 @@ source positions through the same network in reverse. The block is one row of
 eight hardened bit-slice tiles (`vcn_tile`, one byte of every element each)
 with the shared control (`vcn_ctrl`) in a spine in the middle.
 
-![Routed tile](runs/vcn_tile_route.png)
-
-*Routed tile `vcn_tile`, 78.192 x 105.03 um, north edge up (run r09, commit fee19f5).*
-
 ![Routed top level](runs/vcn_top_route.png)
 
-*Routed top level, 750.06 x 118.53 um, west to east `u_tile3` to `u_tile0`, the
-spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r13,
-commit 04b0242).*
+*Routed top level, 750.06 x 119.07 um, west to east `u_tile3` to `u_tile0`, the
+spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r17).*
 
-## Status
+## Release 1.0
 
-Both levels are routed and signed off. `signoff run signoff/vcn_tile.toml`
-reads SIGNOFF PASS on run r09 (commit fee19f5 with the ECO, figures recorded
-at commit 453149f), and `signoff run signoff/vcn.toml` reads SIGNOFF PASS on
-run r13 (29 checks, flow of commit 04b0242, run at commit c3783eb, figures
-recorded in `runs/signoff.csv`). Three project targets stay open and are
-listed in `signoff/pending`: the tile's utilization is 0.02 points over 52%,
-flat timing finds hold 0.9 ps short on four lane result inputs at FF that
-sign-off on the tile views passes, and the nine-cycle forward bound conflicts
-with the throughput target. Each figure names its run, and the runs and their
-commits are listed in the run table in `runs/`.
+Release 1.0 is the commit tagged `release-1.0`, the one that adds this text. Its figures come from run r17: one `make
+signoff` in a fresh clone with an empty `build/` at commit b9525ff, followed
+by the project's checks at commit e35fc97 (`runs/r17_release.rst`).
+Neither level reads SIGNOFF PASS: the tile is SIGNOFF OPEN on its VDD drop
+(0.520% against 0.5%), which is listed in `signoff/pending`, and the top is
+SIGNOFF OPEN on `levels` alone, which follows the tile's verdict. Every other
+sign-off check passed at both levels, and every project check passed.
+
+| target | limit | measured (r17) |
+|---|---|---|
+| sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, `ir` open (VDD 0.520% against 0.5%) |
+| sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `levels` open only because the tile is open |
+| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 (bench run `test=mixed`) |
+| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.72 groups per cycle (r14), open |
+| tile setup and hold at sign-off | 0 | setup +5.24 ps (SS), hold +6.18 ps (FF) |
+| top setup and hold at sign-off | 0 | setup +5.9 ps (SS), hold +9.1 ps (FF) |
+| flat timing | 0 | setup +14.0 ps (SS), hold +5.6 ps (FF); lane result inputs into the tiles +6.7 ps hold at FF |
+| tile outline (goal) | at most 8,260 um2 | 78.192 x 105.57 um, 8,254.7 um2 |
+| top outline (goal) | at most 89,400 um2 | 750.06 x 119.07 um, 89,310 um2 |
+| tile utilization | 52% routed | 51.95% with taps (51.45% without) |
+| channels | at most 10 um | 3.996 um (end margins 20.9 um) |
+| SLVT share | at most 25% | tile 0.7%, top 0.6% |
+| tile insertion delay, skew | 590 ps, 100 ps | 228.9 to 334.0 ps, 66.0 ps at SS |
+| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 536.4 ps, 88.6 ps; `axi_clk` 449.2 to 508.2 ps, 1.9 ps (SS, through the tile views) |
+| static IR drop, tile | 0.5% | VDD 0.520% (3.64 mV) at 29.1 mW, open |
+| static IR drop, top | 2.0% | VDD 1.69%, VSS 1.83% at 257.7 mW |
+| IR drop per instance, sum of the levels | 2.5% | 2.214% (VDD, `u_tile7`) |
+| IR drop per instance, flat, 1.0 times power | 2.5% | worst VSS 1.991% (`u_tile5`), VDD 1.877% (`u_tile0`) |
+| IR drop per instance, flat, 1.2 times power | 3% | worst VSS 2.389% (`u_tile5`), VDD 2.252% (`u_tile0`) at 309.2 mW, along the north edge 32 um past the last bump row |
+| scan | every chain flushed | tile 8 chains of 580, top 72 chains, 836 cycles |
+| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% (f01, r09); passed again in r17 |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r17 |
+
+Figures of earlier runs are in the run table (`runs/index.rst`), and
+`runs/signoff.csv` holds the figures of the last run recorded with `signoff
+run --record` (r13 and r09).
+
+## Closed and open
+
+Closed:
+
+- specification, interface note, integration notes and the design review
+  table, each row naming the test or run that covers it (`doc/`);
+- reference model with its tests, which reproduces the plan's throughput by
+  depth, found the power-virus sequence (214 switch flips per cycle) and
+  measured three ways of reserving staging slots at acceptance (r14);
+- full RTL at `STAGE_DEPTH` 4, frozen at commit 0883505, and a testbench of
+  eight runs written from the specification, passing at both levels under
+  `signoff`, with coverage and mutants within the bars;
+- a four-state reset check with no unknown control output after reset;
+- constraints for both modes at both levels;
+- both levels routed, with the tile's hold ECO and the top's trunk ECO, scan
+  chains traced and flushed at both levels, insertion and skew within limits,
+  the outline goals met, IR drop within every share, per tile instance at 1.0
+  and at 1.2 times the power-virus power, and the hand-off views (`make
+  views`).
+
+Open, each listed in `signoff/pending`:
+
+- the tile's static drop on VDD, 0.520% against 0.5% (r17), under the south
+  port buffers at the east edge, 2.3 um east of the last VDD strap on M5. The
+  extra pair of rows that met the utilization target moved the drop first to
+  the north edge (r16, 0.550%, mended by centring the M6 straps) and then
+  there. Centring the M5 straps in the core's width is the next step and
+  needs another run of both levels. The row is `vcn_tile:ir:drop/VDD`, so the
+  tile reads SIGNOFF OPEN;
+- the nine-cycle forward bound, which conflicts with the throughput target:
+  three ways of reserving staging slots at acceptance hold every group to
+  seven cycles but reach at most 0.7227 groups per cycle (r14, the plan,
+  section Forward latency).
+
+Margins given back against r09 and r13: tile setup 1.1 ps (new placement in
+the taller core), top setup 0.5 ps and hold 1.3 ps. The tile's hold margin
+rose from 2.70 to 6.18 ps, which also closed flat timing.
+
+Known weaknesses:
+
+- Two mutants survive at the top (3 and 18, the kept stage-5 setting). They
+  change only switches that carry inactive elements, which reach no port, so
+  no port-level test can catch them. The counters' saturation needs 2^32
+  events and is not reached by any run.
+- The bench's power-virus flip count comes from its own settings model, not
+  from the design, which shows no settings at its ports.
+- Sign-off's power averages the power-virus run from time zero, reset and
+  drain included, not over the bench's steady window (209.6 to 3023.6 ns).
+  The window's mean power is at most 1.092 times the figure used; it was not
+  measured.
+- The flat IR runs give every tile copy the cell powers of the one tile run,
+  and leave out the package and the decap; they are static only.
+- The tile's own clock spread (about 100 ps of insertion range at SS) comes
+  from its 128 per-entry bank gates, each with two levels of BUFx12 and delay
+  buffers above them (the plan, section Clocking). It is within limits and
+  was not reworked.
+- The trunk ECO only speeds buffers up (SLVT twins), so it stops where the
+  buffers on the latest sink's path also move the spine. It left the tile
+  pins 15.2 ps apart at SS and 18.0 ps at FF (r17), with the inner west pair
+  latest.
+- The flat timing script joins the SPEF of nets that cross a tile's edge by
+  its own reader, because `read_spef -path` leaves their far side without
+  wire, and holds the clock gates' test enable at 0 in shift mode, since
+  OpenSTA passes no clock through a gate whose SE is 1.
+- The layout figures hold only the channels between tiles to 10 um. The end
+  margins (about 20.9 um), which the bump grid sets, are reported without a
+  limit and fail only if negative.
+- The scan flush runs in two-state Verilator with zero delay: X and shift hold
+  are left to the trace and to timing analysis.
+- `scripts/check_xprop.py` rewrites two array assignments of
+  `rtl/vcn_settings.sv` into loops in a scratch copy, because Icarus 13 cannot
+  read them.
+- The flow-only hold uncertainty of 20 ps on the tiles' clock pins
+  (`constraints/vcn.sdc`) rests on run r12, where hold repaired to +12 ps on
+  global-route wires read -0.9 ps once extracted.
 
 RTL freeze: the RTL is frozen at commit 0883505, the last commit that changed
-`rtl/`. From then on CI runs coverage with the bench and mutants at both
-levels. Any later RTL change needs a reason from a report, a review or a
+`rtl/`. Any later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 | r09 sign-off, bench run `test=mixed` |
-| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds) | open, see the plan, section Forward latency |
-| tile cells (`STAGE_DEPTH` 4) | planned 23,000 | 22,320 after synthesis, 28,405 routed | r01, r09 |
-| spine cells | planned 13,000, corrected to 19,400 | 19,392 after synthesis | f03 |
-| tile setup and hold at sign-off | 0 | setup +6.35 ps (SS), hold +2.70 ps (FF) | r09 |
-| top setup and hold at sign-off | 0 | setup +6.4 ps (SS), hold +10.4 ps (FF) | r13 |
-| flat timing | 0 | setup +17.2 ps (SS), hold -0.9 ps (FF, 4 lane result inputs into `u_tile0`) | r13, open |
-| tile utilization | 52% routed | 52.02% with taps (51.52% without) | r09, open |
-| channels | at most 10 um | 3.996 um (end margins 20.8 um) | r13 |
-| SLVT share | at most 25% | tile 0.7%, top 0.4% | r09, r13 |
-| tile insertion delay, skew | 590 ps, 100 ps | 230 to 331 ps, 63 ps at SS (flow's extraction); sign-off 276 ps mean, 59 ps | r09 |
-| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 419.8 to 541.6 ps, 95.2 ps; `axi_clk` 481.8 to 545.1 ps, 1.7 ps (SS, through the tile views) | r13 |
-| die, cores | | top die 750.06 x 118.53 um, core 747.9 x 116.37 um, 18.6% of the area outside the tiles used; tile die 78.192 x 105.03 um, core 76.032 x 102.87 um | r13, r09 |
-| static IR drop, tile | 0.5% | 0.486% on VDD (3.4 mV) at 28.9 mW | r09 |
-| static IR drop, top | 2.0% | VDD 1.72%, VSS 1.86% at 256.6 mW | r13 |
-| static IR drop, flat per instance | 2.5% | worst VSS 2.043% (`u_tile1`, `u_tile2`), VDD 1.951% (`u_tile0`), maps in `runs/ir/` | r13 |
-| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% | f01, r09 |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 | f04, r09 |
 
 ## Layout of the repository
 
@@ -67,7 +142,7 @@ failing test, named in its commit.
 | `model/` | reference model in Python, with pytest tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configurations, Tcl hooks and floorplan scripts of the tile and the top |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off views |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | plan (the specification), interface, integration notes, design review |
@@ -82,7 +157,8 @@ with pytest (and numpy for the IR maps), ImageMagick for the pictures, and the
 sign-off command `signoff`, which is required. The ASAP7 kit is used as
 installed, and no file of it is kept here.
 
-The test command is `bash .ci/run`, which runs `make ci`:
+The test command is `bash .ci/run`, which checks its tools (installing
+Icarus and pytest where they are missing) and runs `make ci`:
 
 - `make model`: the reference model's tests;
 - `make xprop`: a four-state Icarus run in which no control output may be
@@ -94,86 +170,24 @@ The test command is `bash .ci/run`, which runs `make ci`:
   top's synthesis;
 - `make early`: `signoff run --early` at both levels.
 
-`make signoff` runs outside CI. It builds both levels from synthesis to GDS
-(`make -C flow all`: the tile, its hold ECO and views, then the top), runs
-`signoff` at both levels, and the project's own checks of the results:
+`make signoff` runs outside CI, in about four hours on 15 cores. It builds
+both levels from synthesis to GDS (`make -C flow all`: the tile, its hold ECO
+and views, then the top and its trunk ECO), runs `signoff` at both levels,
+the project's own checks of the results, and the hand-off views:
 
 | target | check |
 |---|---|
 | `make scan-tile`, `scan-top`, `scan-bad-input` | traces every scan chain of a final netlist, writes the chain list, and flushes a stream through every chain in Verilator |
-| `make flat-timing`, `flat-bad-input` | times the top flat with all eight tiles in OpenSTA, both modes at SS and FF |
-| `make ir-flat`, `ir-flat-bad-input` | the flat IR run of the plan's Power grid section: every tile copy's cells and grid under the top mesh, located power-virus currents, each instance held to 2.5% and drawn |
+| `make flat-timing`, `flat-bad-input` | times the top flat with all eight tiles in OpenSTA, both modes at SS and FF, from the mean clock arrival over every register |
+| `make ir-flat`, `ir-flat-bad-input` | the flat IR run of the plan's Power grid section: every tile copy's cells and grid under the top mesh, power-virus currents, each instance held to 2.5% and drawn |
+| `make activity`, `activity-bad-input` | checks that sign-off's power-virus tables belong to the databases and to each other, and prints the switch flips and the power of each level |
+| `make ir-virus`, `ir-virus-bad-input` | the flat IR run at 1.2 times the power-virus power against 3% per rail, with the cells under each instance's worst node |
 | `make ir-map`, `ir-map-bad-input` | adds the top's drop at each tile instance to the tile's own map and holds the sum to 2.5% |
 | `make -C flow tile-figures`, `top-figures`, `figures-bad-input` | utilization, SLVT share and channel widths |
 | `make -C flow tile-clock-report`, `top-clock-report`, `tile-clock-bad-input`, `top-clock-bad-input` | insertion delay and skew at every corner, the top's through the tile views |
+| `make views`, `views-bad-input` | the hand-off views of both levels with a manifest (`doc/integration.rst`) |
 
 `make sim TEST=mixed` runs one bench run locally. The flow writes to `build/`,
 which is best made a link to a cache folder outside the checkout. The
 sign-off configurations take the tile's results folder from a variable, so
 `signoff run signoff/vcn_tile.toml -D results=PATH` judges a kept build.
-
-## Closed and open
-
-Closed:
-
-- specification, interface note, integration notes and the design review table
-  (`doc/`);
-- reference model with its tests, which reproduces the plan's throughput by
-  depth and found the power-virus sequence (214 switch flips per cycle);
-- full RTL at `STAGE_DEPTH` 4, frozen at commit 0883505, and a testbench of
-  eight runs written from the specification, passing at both levels under
-  `signoff`, with coverage and mutants within the bars;
-- a four-state reset check with no unknown control output after reset;
-- constraints for both modes at both levels;
-- the tile: routed, with a hold ECO, SIGNOFF PASS (r09), its views written one
-  corner a session from the routed tile, its scan chains traced and flushed
-  (eight chains of 580 flops), insertion and skew within limits at every
-  corner;
-- the top: routed with port buffers on every port and its own clock trunk,
-  GDS merged with the tile's, SIGNOFF PASS (r13), its 72 scan chains traced
-  and flushed, insertion and skew within limits through the tile views, the
-  flat IR run within 2.5% on every instance and rail.
-
-Open, each listed in `signoff/pending`:
-
-- flat timing: hold -0.9 ps at FF on four lane result inputs into `u_tile0`,
-  where the tile views give +10.4 ps, because the flat run's port budgets
-  count from a tile register and the views' run from a spine register;
-- the tile's utilization, 52.02% against 52% after three sizings;
-- the nine-cycle forward bound, which conflicts with the throughput target
-  (the plan, section Forward latency).
-
-Known weaknesses:
-
-- Two mutants survive at the top (3 and 18, the kept stage-5 setting). They
-  change only switches that carry inactive elements, which reach no port, so
-  no port-level test can catch them. The counters' saturation needs 2^32
-  events and is not reached by any run.
-- The bench's power-virus flip count comes from its own settings model, not
-  from the design, which shows no settings at its ports.
-- The tile's hold margin is 2.70 ps at FF after the ECO. Flat timing of the
-  routed top (r13) finds hold inside every tile copy equal to the tile alone.
-- The flat timing script joins the SPEF of nets that cross a tile's edge by its
-  own reader, because `read_spef -path` leaves their far side without wire,
-  and it holds the clock gates' test enable at 0 in shift mode, since OpenSTA
-  passes no clock through a gate whose SE is 1. Both have run on development
-  inputs only.
-- The top sign-off's drop file has one node per tile instance, so `make
-  ir-map` takes one top figure per instance and rail. `make ir-flat` covers
-  the drop along a tile's M6 between the top's M7 landings, but it uses every
-  tile's cell powers from the one tile run, leaves out the package and the
-  decap, and is static only.
-- The top's `clk` skew is 95.2 ps at SS against 100 ps (r13), with the
-  west tiles latest.
-- The layout figures hold only the channels between tiles to 10 um. The end
-  margins (20.8 um in r13), which the bump grid sets, are reported without a
-  limit and fail only if negative.
-- The scan flush runs in two-state Verilator with zero delay: X and shift hold
-  are left to the trace and to timing analysis.
-- `scripts/scan_netlist.tcl` and `scripts/flat_dev_inputs.tcl` both write a
-  netlist from a database, and the two levels' flow configurations repeat
-  their repair margins.
-- `scripts/check_xprop.py` rewrites two array assignments of
-  `rtl/vcn_settings.sv` into loops in a scratch copy, because Icarus 13 cannot
-  read them. The four-state bench repeats some handshake shapes of the main
-  testbench, and the two scan-swap scripts of the tile and the top overlap.
