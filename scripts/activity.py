@@ -10,22 +10,12 @@ import subprocess
 import sys
 import tomllib
 
+from ir_map import CannotRun, read_text
+
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (\S+)$")
 MODEL_LINE = re.compile(r"^\s*(bound over every mask sequence|chosen sequence)\b.*?([0-9.]+) per cycle$")
 POWER_TOLERANCE = 1e-4
-
-
-class CannotRun(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error.strerror}")
 
 
 def sha256(path):
