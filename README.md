@@ -16,9 +16,13 @@ spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r17).*
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, the one that adds this text. Its figures come from run r17: one `make
-signoff` in a fresh clone with an empty `build/` at commit b9525ff, followed
-by the project's checks at commit e35fc97 (`runs/r17_release.rst`).
+Release 1.0 is the commit tagged `release-1.0`. Its figures come from run
+r17 (`runs/r17_release.rst`): `make signoff` in a fresh clone with an empty
+`build/` at commit b9525ff, stopped during the top's sign-off when the top's
+final report read setup -2.2 ps; the trunk ECO of commit ccdea7a then ran on
+that run's routed top, and the rest of the `signoff` recipe ran by hand at
+commit e35fc97. Later commits change only documents and one script's
+imports (`scripts/activity.py`, checked again on r17).
 Neither level reads SIGNOFF PASS: the tile is SIGNOFF OPEN on its VDD drop
 (0.520% against 0.5%), which is listed in `signoff/pending`, and the top is
 SIGNOFF OPEN on `levels` alone, which follows the tile's verdict. Every other
