@@ -21,7 +21,8 @@ r17 (`runs/r17_release.rst`): `make signoff` in a fresh clone with an empty
 `build/` at commit b9525ff, stopped during the top's sign-off when the top's
 final report read setup -2.2 ps; the trunk ECO of commit ccdea7a then ran on
 that run's routed top, and the rest of the `signoff` recipe ran by hand at
-commit e35fc97. Later commits change only documents and one script's
+commit e35fc97. Later commits change only documents, the flat_timing row of
+`signoff/pending` (removed, since flat timing passed) and one script's
 imports (`scripts/activity.py`, checked again on r17).
 Neither level reads SIGNOFF PASS: the tile is SIGNOFF OPEN on its VDD drop
 (0.520% against 0.5%), which is listed in `signoff/pending`, and the top is
