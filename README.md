@@ -74,9 +74,9 @@ Closed:
 - constraints for both modes at both levels;
 - both levels routed, with the tile's hold ECO and the top's trunk ECO, scan
   chains traced and flushed at both levels, insertion and skew within limits,
-  the outline goals met, IR drop within every share, per tile instance at 1.0
-  and at 1.2 times the power-virus power, and the hand-off views (`make
-  views`).
+  the outline goals met, IR drop within every share but the tile's own VDD
+  drop (open, below), per tile instance at 1.0 and at 1.2 times the
+  power-virus power, and the hand-off views (`make views`).
 
 Open, each listed in `signoff/pending`:
 
