@@ -9,16 +9,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 at half the M6 pitch. With 5.4 um, the rails between via stacks dropped
-# 2 to 3 mV under the power virus, and the 5.3 um east of the last strap,
-# where the broadcast output buffers sit, dropped 10.5 mV (1.5%).
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-# The M6 pairs are centred in the core's height. With the first pair 0.37 um
-# above the south edge, the 383-row tile kept 5.2 um of rows above its last
-# VDD strap and dropped 0.550% there (limit 0.5%), where one more pair fits.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
+# M5 at half the M6 pitch. With 5.4 um, the rails between via stacks dropped
+# 2 to 3 mV under the power virus, and the 5.3 um east of the last strap,
+# where the broadcast output buffers sit, dropped 10.5 mV (1.5%).
+# The M5 pairs are centred in the core's width. At a fixed offset of 0.3 um
+# the last pair's VDD strap did not fit, the east edge's port buffers sat
+# 2.3 um past the last VDD strap, and the tile dropped 0.520% there (run r17,
+# limit 0.5%).
+set width [expr {double([$core dx]) / $micron}]
+set pair_width [expr {2 * 0.12 + 0.072}]
+set m5_pairs [expr {floor(($width - $pair_width) / 2.7)}]
+set m5_offset [format %.3f [expr {($width - 2.7 * $m5_pairs - $pair_width) / 2 + 0.06}]]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
+# The M6 pairs are centred in the core's height. With the first pair 0.37 um
+# above the south edge, the 383-row tile kept 5.2 um of rows above its last
+# VDD strap and dropped 0.550% there (limit 0.5%), where one more pair fits.
 set height [expr {double([$core dy]) / $micron}]
 set pair_height [expr {2 * 0.288 + 0.096}]
 set pairs [expr {floor(($height - $pair_height) / 5.4)}]
