@@ -200,10 +200,12 @@ utl::info FLW 975 [format "axi_clk: registers at %.1f ps slow, %.1f ps fast, til
 
 # CHECK
 # The swaps move clocks after timing repair. Should they leave setup at SS or
-# hold at FF under zero where it was met, every swap is undone.
+# hold at FF under zero and worse than before them, every swap is undone:
+# a slack that was met may not go negative, and one that was missed may not
+# get worse.
 set after_setup [slack_ps $slow max]
 set after_hold [slack_ps $fast min]
-if {($after_setup < 0 && $before_setup >= 0) || ($after_hold < 0 && $before_hold >= 0)} {
+if {($after_setup < 0 && $after_setup < $before_setup) || ($after_hold < 0 && $after_hold < $before_hold)} {
   foreach entry [lreverse $swapped] {
     lassign $entry inst master
     $inst swapMaster $master
