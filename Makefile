@@ -60,13 +60,14 @@ early: flow-ci
 # FULL SIGN-OFF, outside CI
 # Both levels to GDS, sign-off of each, the project's own checks of the
 # routed netlists and drop maps, and the hand-off views. Each step runs even if sign-off reports a
-# miss, and the target fails at the end if any of them failed.
+# miss, and the target fails at the end if any of them failed. Both sign-off
+# runs write their figures to runs/signoff.csv (--record), for committing.
 signoff: xprop
 	$(MAKE) -C flow all
 	status=0; \
-	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/vcn_tile.toml -j $(JOBS) --record || status=1; \
 	$(MAKE) scan-tile scan-bad-input || status=1; \
-	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/vcn.toml -j $(JOBS) --record || status=1; \
 	$(MAKE) scan-top flat-timing ir-map ir-flat ir-virus || status=1; \
 	$(MAKE) -C flow top-clock-report tile-figures top-figures || status=1; \
 	$(MAKE) views || status=1; \
