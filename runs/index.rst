@@ -240,3 +240,14 @@ Function runs under the sign-off command, at commit 0883505 (RTL):
      - 0
      - 4,045 / 3,831
      - r17_release.rst
+   * - r18
+     - 23cbdae, b87ea00
+     - vcn_tile, vcn
+     - clean make signoff in one piece: SIGNOFF PASS at both levels, every project check passed
+     - +6.9 / +6.2
+     - 0
+     - +6.1 / +10.3 (FF)
+     - 0
+     - 0
+     - 4,016 / 3,793
+     - r18_clean_signoff.rst
