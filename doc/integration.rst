@@ -2,14 +2,14 @@ Pordoi-VCN integration notes
 ============================
 
 Pordoi-VCN is delivered as one hard block, ``vcn``, 750.06 x 119.07 um in
-ASAP7 (r17). It holds eight hardened ``vcn_tile`` instances in one row with the
+ASAP7 (r18). It holds eight hardened ``vcn_tile`` instances in one row with the
 shared control in a spine between ``u_tile0`` and ``u_tile4``. The ports and
 registers are specified in the interface note (Pordoi-VCN interface). These
 notes list the views we hand over and what the chip must provide around the
 block.
 
-Every figure names the run that gave it. Release 1.0 is built by run r17;
-figures of earlier runs say so.
+Every figure names the run that gave it. The views are built by run r18
+(release 1.0 was built by run r17); figures of earlier runs say so.
 
 Hand-off views
 --------------
@@ -142,7 +142,7 @@ Both clock pins are on the north edge over the spine (``clk`` at x = 398.7 um,
 100 MHz shift clock.
 
 The block's insertion from each pin to its registers, through the tiles'
-views, is measured by ``make -C flow top-clock-report`` (r17):
+views, is measured by ``make -C flow top-clock-report`` (r18):
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +153,12 @@ views, is measured by ``make -C flow top-clock-report`` (r17):
      - FF
    * - ``clk``
      - 590 ps, skew 100 ps
-     - 421.2 to 536.4 ps, skew 88.6 ps
-     - 263.5 to 349.3 ps, skew 68.9 ps
+     - 421.2 to 540.6 ps, skew 93.4 ps
+     - 260.4 to 361.5 ps, skew 84.8 ps
    * - ``axi_clk``
      - 700 ps, skew 100 ps
-     - 449.2 to 508.2 ps, skew 1.9 ps
-     - 283.5 to 320.4 ps, skew 2.2 ps
+     - 454.5 to 514.4 ps, skew 1.9 ps
+     - 284.9 to 322.0 ps, skew 2.0 ps
 
 Port budgets
 ------------
@@ -208,7 +208,7 @@ period of the ready's clock, with no hold check: 937.5 ps to the readies on
 assumed driven by a ``BUFx2_ASAP7_75t_L`` or stronger, and every output to see
 10 fF. Each port has a buffer of its own inside the block.
 
-Sign-off's mean arrivals at the top's registers (r17):
+Sign-off's mean arrivals at the top's registers (r18):
 
 .. list-table::
    :header-rows: 1
@@ -218,19 +218,19 @@ Sign-off's mean arrivals at the top's registers (r17):
      - TT
      - FF
    * - ``clk``
-     - 469.7 ps
-     - 363.9 ps
-     - 302.6 ps
+     - 467.3 ps
+     - 365.1 ps
+     - 306.7 ps
    * - ``axi_clk``
-     - 478.5 ps
-     - 365.5 ps
-     - 301.8 ps
+     - 484.1 ps
+     - 368.3 ps
+     - 303.0 ps
 
 The budgets assume that the register file's and the lanes' registers are
 clocked at that same mean arrival. The requirement gives their insertion as
 590 ps on ``clk`` and 700 ps on ``axi_clk`` from the point that also feeds
-the block's pins, and the block's mean arrival lies below that (120 ps less
-on ``clk`` at SS, r17). The chip must either delay the block's clock pins by
+the block's pins, and the block's mean arrival lies below that (123 ps less
+on ``clk`` at SS, r18). The chip must either delay the block's clock pins by
 the difference, or count it in its own timing of these ports. Left in place,
 it is lost from the setup budget of the block's inputs and from the hold
 margin at the partners' inputs.
@@ -292,7 +292,7 @@ pads). Under each pad column the block has five M9 straps of that rail,
 each strap under each pad. The chip's bump array must therefore line up with
 the block's origin to a multiple of 50 um in both directions, with the same
 column phase. The north edge lies 44.1 um beyond the last pad row, and the
-worst VSS drop of every tile instance lies along it (r17).
+worst VSS drop of every tile instance lies along it (r17, r18).
 
 Static drop is held to 3% per rail at 1.2 times the power-virus power, which
 is 2.5% at its own power, shared as 0.5% inside the tile and 2.0% at the top.
@@ -306,23 +306,23 @@ pads and the package are the chip's.
      - value
      - run
    * - power-virus power, TT
-     - 257.7 mW, of which the eight tiles 232.8 mW (29.1 mW each)
-     - r17
+     - 255.9 mW, of which the eight tiles 230.9 mW (28.9 mW each)
+     - r18
    * - current in each rail
-     - 368 mA (442 mA at 1.2 times)
-     - from r17
+     - 366 mA (439 mA at 1.2 times)
+     - from r18
    * - mean current per pad
-     - VDD 23.0 mA, VSS 26.3 mA (27.6 and 31.6 mA at 1.2 times)
-     - from r17
+     - VDD 22.8 mA, VSS 26.1 mA (27.4 and 31.3 mA at 1.2 times)
+     - from r18
    * - top drop (limit 2.0%)
-     - VDD 1.69%, VSS 1.83%
-     - r17
+     - VDD 1.68%, VSS 1.82%
+     - r18
    * - tile drop (limit 0.5%)
-     - VDD 0.520%, VSS 0.31% (VDD open, see the README)
-     - r17
+     - VDD 0.284%, VSS 0.284%
+     - r18
    * - flat run per instance (limit 2.5%)
-     - VSS 1.991% (``u_tile5``), VDD 1.877% (``u_tile0``)
-     - r17
+     - VSS 1.986% (``u_tile1``), VDD 1.693% (``u_tile2``)
+     - r18
 
 Test
 ----
@@ -378,9 +378,9 @@ functional and shift modes only, so capture is not timed.
      - ``axi_clk``
      - 54
 
-The chain lengths are those of r17, and a full load takes 580 shift
+The chain lengths are those of r17 and r18, and a full load takes 580 shift
 cycles. The chain lists give each chain's order from position 1, next to
 ``scan_in``, with each flop's clock, clock gate and parity. The kit's scan flops have only an inverted output, so every flop
 inverts. A chain of odd length (64 and 65) delivers its input inverted at
 ``scan_out``. The project's flush passed through all 72 chains in 836 cycles
-(r17).
+(r17, r18).

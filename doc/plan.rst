@@ -525,7 +525,7 @@ included. The bench's steady window (``FIGURE power_window_start_ns`` and
 most 1.092 times the figure used. ``make activity`` checks the per-cell power
 tables that the IR runs read and prints the flips the netlist run reached.
 
-.. list-table:: Power-virus power at TT (run r17)
+.. list-table:: Power-virus power at TT (run r18)
    :header-rows: 1
 
    * - level
@@ -534,12 +534,12 @@ tables that the IR runs read and prints the flips the netlist run reached.
      - at 1.2 times
    * - ``vcn_tile``
      - 214 (bound 231)
-     - 29.09 mW
-     - 34.91 mW
+     - 28.87 mW
+     - 34.64 mW
    * - ``vcn``, eight tiles included
      - 214
-     - 257.66 mW
-     - 309.19 mW
+     - 255.86 mW
+     - 307.03 mW
 
 Throughput by depth
 ~~~~~~~~~~~~~~~~~~~
@@ -601,7 +601,12 @@ The tile grid uses M1 and M2 followpins with M5 straps every 2.7 um and M6
 straps every 5.4 um, twice as dense over the Benes rows, and exposes its pins on
 M6. With M5 every 5.4 um the rails dropped 2 to 3 mV between via stacks, and
 10.5 mV under the east edge's broadcast output buffers, 5.3 um from the last
-strap (run r07). The top adds
+strap (run r07). Both strap sets are centred in the core, the M5 pairs across
+its width and the M6 pairs across its height, so that a pair of straps lies at
+each edge of the core, both straps less than 0.6 um from it. A fixed offset left the last
+pair's VDD strap outside the core at one edge: 0.550% at the north edge (run
+r16) and 0.520% at the east edge (run r17) against the tile's 0.5%. Centred,
+the tile dropped 0.284% on VDD and VSS alike (run r18). The top adds
 M7 straps over the tiles, connected to the tile M6 pins, and an M8 and M9 mesh.
 The bumps sit on a 50 um grid fixed to the die origin, 20 um square, with whole
 columns alternating between VDD and VSS. Each rail therefore has a bump every
@@ -684,7 +689,7 @@ The tile's core is 76.032 x 103.41 um (1,408 sites by 383 rows) and its die
 the scan netlist, with 2,200 to 2,850 hold buffers, and landed at 53.1%, 52.3%
 and 52.02% (runs r06, r07 and r09), so we allow 22.5%, and the routed tile
 lands at 3,332 x 1.225 / 0.52 = 7,850 um2, which gives 383 rows at 76 um
-(51.95% in run r17). The width
+(51.95% in run r17, 51.58% in run r18). The width
 follows the plan. The pins alone would fit in about 37 um.
 
 The 32 element columns run east to west. The column of element ``e`` is formed
