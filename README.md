@@ -12,51 +12,53 @@ with the shared control (`vcn_ctrl`) in a spine in the middle.
 ![Routed top level](runs/vcn_top_route.png)
 
 *Routed top level, 750.06 x 119.07 um, west to east `u_tile3` to `u_tile0`, the
-spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r17).*
+spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r18).*
 
-## Release 1.0
+## Status
 
-Release 1.0 is the commit tagged `release-1.0`. Its figures come from run
-r17 (`runs/r17_release.rst`): `make signoff` in a fresh clone with an empty
-`build/` at commit b9525ff, stopped during the top's sign-off when the top's
-final report read setup -2.2 ps; the trunk ECO of commit ccdea7a then ran on
-that run's routed top, and the rest of the `signoff` recipe ran by hand at
-commit e35fc97. Later commits change only documents, the flat_timing row of
-`signoff/pending` (removed, since flat timing passed) and one script's
-imports (`scripts/activity.py`, checked again on r17).
-Neither level reads SIGNOFF PASS: the tile is SIGNOFF OPEN on its VDD drop
-(0.520% against 0.5%), which is listed in `signoff/pending`, and the top is
-SIGNOFF OPEN on `levels` alone, which follows the tile's verdict. Every other
-sign-off check passed at both levels, and every project check passed.
+Both levels read SIGNOFF PASS, and every project check passed, in run r18
+(`runs/r18_clean_signoff.rst`): one `make signoff JOBS=8` in a fresh clone
+with an empty `build/`, 3 h 13 min, exit status 0. Its flow ran at commit
+23cbdae and its sign-off runs and project checks at commit b87ea00, which
+removes only the pending row of the tile's VDD drop (the clone was
+fast-forwarded to it while the top's flow ran, after `signoff --only ir` on
+the routed tile showed that row had nothing left to fail). Later commits
+change only documents, the run's pictures and `runs/signoff.csv`, which that
+run wrote with `--record`.
 
-| target | limit | measured (r17) |
+Release 1.0 is the commit tagged `release-1.0`, built by run r17
+(`runs/r17_release.rst`), where the tile was SIGNOFF OPEN on its VDD drop
+(0.520%) and the top on `levels`. The only open item now is the nine-cycle
+forward bound, which is a listed miss in `signoff/pending` and is not a
+sign-off check.
+
+| target | limit | measured (r18) |
 |---|---|---|
-| sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, `ir` open (VDD 0.520% against 0.5%) |
-| sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `levels` open only because the tile is open |
+| sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed |
+| sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed |
 | mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 (bench run `test=mixed`) |
 | forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.72 groups per cycle (r14), open |
-| tile setup and hold at sign-off | 0 | setup +5.24 ps (SS), hold +6.18 ps (FF) |
-| top setup and hold at sign-off | 0 | setup +5.9 ps (SS), hold +9.1 ps (FF) |
-| flat timing | 0 | setup +14.0 ps (SS), hold +5.6 ps (FF); lane result inputs into the tiles +6.7 ps hold at FF |
+| tile setup and hold at sign-off | 0 | setup +6.90 ps (SS), hold +6.11 ps (FF) |
+| top setup and hold at sign-off | 0 | setup +6.2 ps (SS), hold +10.3 ps (FF) |
+| flat timing | 0 | setup +15.4 ps (SS), hold +3.9 ps (FF), on a register-file data input into `u_tile0` |
 | tile outline (goal) | at most 8,260 um2 | 78.192 x 105.57 um, 8,254.7 um2 |
-| top outline (goal) | at most 89,400 um2 | 750.06 x 119.07 um, 89,310 um2 |
-| tile utilization | 52% routed | 51.95% with taps (51.45% without) |
+| top outline (goal) | at most 89,400 um2 | 750.06 x 119.07 um, 89,309.6 um2 |
+| tile utilization | 52% routed | 51.58% with taps (51.08% without) |
 | channels | at most 10 um | 3.996 um (end margins 20.9 um) |
-| SLVT share | at most 25% | tile 0.7%, top 0.6% |
-| tile insertion delay, skew | 590 ps, 100 ps | 228.9 to 334.0 ps, 66.0 ps at SS |
-| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 536.4 ps, 88.6 ps; `axi_clk` 449.2 to 508.2 ps, 1.9 ps (SS, through the tile views) |
-| static IR drop, tile | 0.5% | VDD 0.520% (3.64 mV) at 29.1 mW, open |
-| static IR drop, top | 2.0% | VDD 1.69%, VSS 1.83% at 257.7 mW |
-| IR drop per instance, sum of the levels | 2.5% | 2.214% (VDD, `u_tile7`) |
-| IR drop per instance, flat, 1.0 times power | 2.5% | worst VSS 1.991% (`u_tile5`), VDD 1.877% (`u_tile0`) |
-| IR drop per instance, flat, 1.2 times power | 3% | worst VSS 2.389% (`u_tile5`), VDD 2.252% (`u_tile0`) at 309.2 mW, along the north edge 32 um past the last bump row |
+| SLVT share | at most 25% | tile 0.7%, top 0.7% |
+| tile insertion delay, skew | 590 ps, 100 ps | 231.3 to 338.4 ps, 67.4 ps at SS |
+| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 540.6 ps, 93.4 ps; `axi_clk` 454.5 to 514.4 ps, 1.9 ps (SS, through the tile views) |
+| static IR drop, tile | 0.5% | VDD 0.284%, VSS 0.284% at 28.9 mW |
+| static IR drop, top | 2.0% | VDD 1.68%, VSS 1.82% at 255.9 mW |
+| IR drop per instance, sum of the levels | 2.5% | 2.106% (VSS, `u_tile1`) |
+| IR drop per instance, flat, 1.0 times power | 2.5% | worst VSS 1.986% (`u_tile1`), VDD 1.693% (`u_tile2`) |
+| IR drop per instance, flat, 1.2 times power | 3% | worst VSS 2.383% (`u_tile1`), VDD 2.032% (`u_tile2`) at 307.0 mW, along the north edge 45 to 53 um from the nearest VSS bump |
 | scan | every chain flushed | tile 8 chains of 580, top 72 chains, 836 cycles |
-| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100% (f01, r09); passed again in r17 |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r17 |
+| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100%; passed again in r18 |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r18 |
 
 Figures of earlier runs are in the run table (`runs/index.rst`), and
-`runs/signoff.csv` holds the figures of the last run recorded with `signoff
-run --record` (r13 and r09).
+`runs/signoff.csv` holds r18's figures, recorded by `signoff run --record`.
 
 ## Closed and open
 
@@ -74,27 +76,26 @@ Closed:
 - constraints for both modes at both levels;
 - both levels routed, with the tile's hold ECO and the top's trunk ECO, scan
   chains traced and flushed at both levels, insertion and skew within limits,
-  the outline goals met, IR drop within every share but the tile's own VDD
-  drop (open, below), per tile instance at 1.0 and at 1.2 times the
-  power-virus power, and the hand-off views (`make views`).
+  the outline goals met, IR drop within every share, per tile instance at 1.0
+  and at 1.2 times the power-virus power, and the hand-off views (`make
+  views`), all from one clean `make signoff` (r18);
+- the tile's own VDD drop: 0.550% (r16) and 0.520% (r17) with a strap pair
+  missing at one edge, 0.284% once both strap sets were centred in the core
+  (r18).
 
-Open, each listed in `signoff/pending`:
+Open, listed in `signoff/pending`:
 
-- the tile's static drop on VDD, 0.520% against 0.5% (r17), under the south
-  port buffers at the east edge, 2.3 um east of the last VDD strap on M5. The
-  extra pair of rows that met the utilization target moved the drop first to
-  the north edge (r16, 0.550%, mended by centring the M6 straps) and then
-  there. Centring the M5 straps in the core's width is the next step and
-  needs another run of both levels. The row is `vcn_tile:ir:drop/VDD`, so the
-  tile reads SIGNOFF OPEN;
 - the nine-cycle forward bound, which conflicts with the throughput target:
   three ways of reserving staging slots at acceptance hold every group to
   seven cycles but reach at most 0.7227 groups per cycle (r14, the plan,
   section Forward latency).
 
-Margins given back against r09 and r13: tile setup 1.1 ps (new placement in
-the taller core), top setup 0.5 ps and hold 1.3 ps. The tile's hold margin
-rose from 2.70 to 6.18 ps, which also closed flat timing.
+Margins against r09 (tile) and r13 (top): the tile gained 0.55 ps of setup
+and 3.41 ps of hold, and both levels' drops are lower. The top keeps 0.2 ps
+less setup and 0.1 ps less hold than r13, from the new placement (its worst
+paths are a lane operand output and a spine scan shift path). The top's
+`clk` skew at SS is 93.4 ps (r13 95.2, r17 88.6): the inner west pair of
+tiles is still 15.6 ps after the outer east pair after the trunk ECO.
 
 Known weaknesses:
 
@@ -110,14 +111,14 @@ Known weaknesses:
   measured.
 - The flat IR runs give every tile copy the cell powers of the one tile run,
   and leave out the package and the decap; they are static only.
-- The tile's own clock spread (about 100 ps of insertion range at SS) comes
+- The tile's own clock spread (107 ps of insertion range at SS in r18) comes
   from its 128 per-entry bank gates, each with two levels of BUFx12 and delay
   buffers above them (the plan, section Clocking). It is within limits and
   was not reworked.
 - The trunk ECO only speeds buffers up (SLVT twins), so it stops where the
-  buffers on the latest sink's path also move the spine. It left the tile
-  pins 15.2 ps apart at SS and 18.0 ps at FF (r17), with the inner west pair
-  latest.
+  buffers on the latest sink's path also move the spine. It left the nine
+  sinks 21.0 ps apart at SS and 26.4 ps at FF (r18; r17 15.2 and 18.0 ps),
+  with the inner west pair latest, and the top's skew 6.6 ps under its limit.
 - The flat timing script joins the SPEF of nets that cross a tile's edge by
   its own reader, because `read_spef -path` leaves their far side without
   wire, and holds the clock gates' test enable at 0 in shift mode, since
@@ -130,6 +131,10 @@ Known weaknesses:
 - `scripts/check_xprop.py` rewrites two array assignments of
   `rtl/vcn_settings.sv` into loops in a scratch copy, because Icarus 13 cannot
   read them.
+- `make signoff` writes the view manifest without a run name (`VIEWS_RUN`
+  is not set by the recipe); r18's manifest names commit b87ea00 "with
+  uncommitted changes", which are the `runs/signoff.csv` that `--record`
+  wrote.
 - The flow-only hold uncertainty of 20 ps on the tiles' clock pins
   (`constraints/vcn.sdc`) rests on run r12, where hold repaired to +12 ps on
   global-route wires read -0.9 ps once extracted.
@@ -175,7 +180,7 @@ Icarus and pytest where they are missing) and runs `make ci`:
   top's synthesis;
 - `make early`: `signoff run --early` at both levels.
 
-`make signoff` runs outside CI, in about four hours on 15 cores. It builds
+`make signoff` runs outside CI, in 3 h 13 min on 15 cores (r18). It builds
 both levels from synthesis to GDS (`make -C flow all`: the tile, its hold ECO
 and views, then the top and its trunk ECO), runs `signoff` at both levels,
 the project's own checks of the results, and the hand-off views:
