@@ -12,6 +12,14 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
+# Offset of the first strap's centre that centres as many pairs as fit in a
+# span of the core: a pair is two straps of the given width with the given
+# spacing between them.
+proc centred_offset {span width spacing pitch} {
+  set pair [expr {2 * $width + $spacing}]
+  set pairs [expr {floor(($span - $pair) / $pitch)}]
+  return [format %.3f [expr {($span - $pitch * $pairs - $pair) / 2 + $width / 2}]]
+}
 # M5 at half the M6 pitch. With 5.4 um, the rails between via stacks dropped
 # 2 to 3 mV under the power virus, and the 5.3 um east of the last strap,
 # where the broadcast output buffers sit, dropped 10.5 mV (1.5%).
@@ -19,18 +27,12 @@ set micron [$block getDbUnitsPerMicron]
 # the last pair's VDD strap did not fit, the east edge's port buffers sat
 # 2.3 um past the last VDD strap, and the tile dropped 0.520% there (run r17,
 # limit 0.5%).
-set width [expr {double([$core dx]) / $micron}]
-set pair_width [expr {2 * 0.12 + 0.072}]
-set m5_pairs [expr {floor(($width - $pair_width) / 2.7)}]
-set m5_offset [format %.3f [expr {($width - 2.7 * $m5_pairs - $pair_width) / 2 + 0.06}]]
+set m5_offset [centred_offset [expr {double([$core dx]) / $micron}] 0.12 0.072 2.7]
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
 # The M6 pairs are centred in the core's height. With the first pair 0.37 um
 # above the south edge, the 383-row tile kept 5.2 um of rows above its last
 # VDD strap and dropped 0.550% there (limit 0.5%), where one more pair fits.
-set height [expr {double([$core dy]) / $micron}]
-set pair_height [expr {2 * 0.288 + 0.096}]
-set pairs [expr {floor(($height - $pair_height) / 5.4)}]
-set m6_offset [format %.3f [expr {($height - 5.4 * $pairs - $pair_height) / 2 + 0.144}]]
+set m6_offset [centred_offset [expr {double([$core dy]) / $micron}] 0.288 0.096 5.4]
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 
 # BENES ROWS
