@@ -603,10 +603,12 @@ M6. With M5 every 5.4 um the rails dropped 2 to 3 mV between via stacks, and
 10.5 mV under the east edge's broadcast output buffers, 5.3 um from the last
 strap (run r07). Both strap sets are centred in the core, the M5 pairs across
 its width and the M6 pairs across its height, so that a pair of straps lies at
-each edge of the core, both straps less than 0.6 um from it. A fixed offset left the last
-pair's VDD strap outside the core at one edge: 0.550% at the north edge (run
-r16) and 0.520% at the east edge (run r17) against the tile's 0.5%. Centred,
-the tile dropped 0.284% on VDD and VSS alike (run r18). The top adds
+each edge of the core, both straps less than 0.6 um from it. At fixed offsets
+the tile kept 5.2 um of rows above its last M6 VDD strap, where one more pair
+fits, and dropped 0.550% there (run r16); with the M6 pairs centred, the last
+M5 pair's VDD strap fell outside the core and the east edge dropped 0.520%
+(run r17), against the tile's 0.5%. With both centred, the tile dropped
+0.284% on VDD and VSS alike (run r18). The top adds
 M7 straps over the tiles, connected to the tile M6 pins, and an M8 and M9 mesh.
 The bumps sit on a 50 um grid fixed to the die origin, 20 um square, with whole
 columns alternating between VDD and VSS. Each rail therefore has a bump every

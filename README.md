@@ -24,7 +24,9 @@ removes only the pending row of the tile's VDD drop (the clone was
 fast-forwarded to it while the top's flow ran, after `signoff --only ir` on
 the routed tile showed that row had nothing left to fail). Later commits
 change only documents, the run's pictures and `runs/signoff.csv`, which that
-run wrote with `--record`.
+run wrote with `--record`, and one rewrite of `flow/tile/pdn.tcl` (commit
+3285cf5) that puts both strap offsets through one procedure; the rebuilt
+floorplan's supply shapes are identical to r18's.
 
 Release 1.0 is the commit tagged `release-1.0`, built by run r17
 (`runs/r17_release.rst`), where the tile was SIGNOFF OPEN on its VDD drop
