@@ -17,6 +17,7 @@ VIEWS_IR_MAP ?= build/ir_map/ir_map.txt
 VIEWS_IR_FLAT ?= build/ir_flat/ir_flat.txt
 VIEWS_THREADS ?= 4
 VIEWS_RUN ?=
+VIEWS_RECORDED ?=
 
 .PHONY: views views-manifest views-bad-input
 
@@ -118,16 +119,22 @@ views:
 	  $(addprefix $(VIEWS_OUT)/,$(filter timing/%,$(foreach pair,$(VIEWS_COPIES),$(firstword $(subst =, ,$(pair))))))
 	$(VIEWS_MAKE) views-manifest
 
+# MANIFEST
+# VIEWS_RECORDED names the files that sign-off's --record rewrites in the same
+# run. Any other change to the checkout fails the manifest.
 views-manifest:
 	@$(VIEWS_PYTHON) scripts/views.py manifest --folder $(VIEWS_OUT) --out $(VIEWS_OUT)/MANIFEST.txt \
-	  --run "$(VIEWS_RUN)" $(foreach record,$(VIEWS_RECORDS),--record $(record)) $(VIEWS_COPIES) $(VIEWS_MADE)
+	  --run "$(VIEWS_RUN)" $(addprefix --recorded ,$(VIEWS_RECORDED)) \
+	  $(foreach record,$(VIEWS_RECORDS),--record $(record)) $(VIEWS_COPIES) $(VIEWS_MADE)
 
 # BAD INPUT
 # Each case must fail with its own message: a top database that is not there,
 # an IR table older than the drop files it was made from, a view emptied in a
 # copy of the last views (hard links, so nothing large is copied), a sign-off
-# record of the other level, and a top GDS whose tile cell holds nothing, as
-# when the merge leaves the abstract alone.
+# record of the other level, a top GDS whose tile cell holds nothing, as when
+# the merge leaves the abstract alone, and a clone of this commit with a
+# constraint changed by tests/cases/views_changed_checkout.sed beside its
+# rewritten runs/signoff.csv.
 VIEWS_BAD := $(VIEWS_OUT)/bad
 
 views-bad-input:
@@ -164,3 +171,13 @@ views-bad-input:
 	  > $(VIEWS_BAD)/gds.txt
 	tail -1 $(VIEWS_BAD)/gds.txt
 	grep -q '^FAILED: vcn_tile: 0 instances where the tile has' $(VIEWS_BAD)/gds.txt
+
+	git clone -q --shared . $(VIEWS_BAD)/checkout
+	echo >> $(VIEWS_BAD)/checkout/runs/signoff.csv
+	sed -i -f tests/cases/views_changed_checkout.sed $(VIEWS_BAD)/checkout/constraints/vcn.sdc
+	! git -C $(VIEWS_BAD)/checkout diff --quiet constraints/vcn.sdc
+	! $(VIEWS_PYTHON) scripts/views.py manifest --checkout $(VIEWS_BAD)/checkout --recorded runs/signoff.csv \
+	  --folder $(VIEWS_OUT) --out $(VIEWS_BAD)/changed.txt timing/summary.txt=scripts/views.py > /dev/null
+	grep '^changed\|^FAILED' $(VIEWS_BAD)/changed.txt
+	grep -q "^changed   runs/signoff.csv, written by sign-off's --record" $(VIEWS_BAD)/changed.txt
+	grep -q '^FAILED: the checkout differs from [0-9a-f]* in constraints/vcn.sdc$$' $(VIEWS_BAD)/changed.txt

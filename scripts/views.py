@@ -105,13 +105,31 @@ def timing(args):
 
 
 # MANIFEST
-def commit():
-    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
-    if head.returncode != 0:
-        raise Failure(f"git rev-parse: {head.stderr.strip()}")
-    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
-    changed = ", with uncommitted changes" if status.stdout.strip() else ""
-    return head.stdout.strip() + changed
+# The commit, and every file of the checkout that differs from it. A change
+# that the run itself made (sign-off's --record) is named as such, and any
+# other change to a tracked file fails, because the views could then hold
+# what no commit holds. Untracked files are listed.
+def git(checkout, *arguments):
+    result = subprocess.run(["git", "-C", checkout, *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f"git {arguments[0]}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def checkout_state(checkout, recorded):
+    head = git(checkout, "rev-parse", "--short", "HEAD").strip()
+    changed, untracked = [], []
+    for line in git(checkout, "status", "--porcelain", "--untracked-files=all").splitlines():
+        name = line[3:].split(" -> ")[-1]
+        (untracked if line.startswith("??") else changed).append(name)
+    unexpected = [name for name in changed if name not in recorded]
+    lines = [f"commit    {head}"]
+    lines += [f"changed   {name}, written by sign-off's --record during the run"
+              for name in changed if name in recorded]
+    lines += [f"changed   {name}, not committed" for name in unexpected]
+    lines += [f"untracked {name}" for name in untracked]
+    problems = [f"the checkout differs from {head} in {', '.join(unexpected)}"] if unexpected else []
+    return lines, problems
 
 
 def manifest(args):
@@ -136,12 +154,15 @@ def manifest(args):
         except Failure as failure:
             problems.append(str(failure))
 
-    verdict = f"FAILED: {len(problems)} of the views or records are missing or wrong" if problems \
+    state, changes = checkout_state(args.checkout, args.recorded)
+    problems += changes
+
+    count = f"{len(problems)} problem" + ("s" if len(problems) > 1 else "")
+    verdict = f"FAILED: {count} with the views, their records or the checkout" if problems \
         else f"PASSED: {len(rows)} views"
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [verdict, "Pordoi-VCN hand-off views", "",
-             f"run       {args.run or 'not named (set VIEWS_RUN)'}",
-             f"commit    {commit()}", f"written   {written}"]
+             f"run       {args.run or 'not named (set VIEWS_RUN)'}"] + state + [f"written   {written}"]
     lines += [f"sign-off  {record}" for record in records]
     lines += ["", f"{'bytes':>11}  {'sha256':16}  {'view':34}  from"] + rows
     lines += [""] + [f"FAILED: {problem}" for problem in problems]
@@ -167,6 +188,9 @@ def main():
     command.add_argument("--folder", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--run", default="")
+    command.add_argument("--checkout", default=".", help="the git checkout that the views were built from")
+    command.add_argument("--recorded", action="append", default=[],
+                         help="a file that the run's sign-off writes, relative to the checkout")
     command.add_argument("--record", action="append", default=[], help="REPORT.json=DATABASE")
     command.add_argument("views", nargs="+", help="VIEW=SOURCE, VIEW relative to the folder")
     command.set_defaults(handler=manifest)

@@ -1,0 +1,1 @@
+$a set_max_fanout 16 [current_design]
