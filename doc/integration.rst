@@ -8,8 +8,8 @@ registers are specified in the interface note (Pordoi-VCN interface). These
 notes list the views we hand over and what the chip must provide around the
 block.
 
-Every figure names the run that gave it. The views are built by run r18
-(release 1.0 was built by run r17); figures of earlier runs say so.
+Every figure names the run that gave it. The views are built by run r18, the
+run of release 1.0 (commit 240f4c8), and figures of earlier runs say so.
 
 Hand-off views
 --------------
@@ -67,8 +67,9 @@ another build with ``VIEWS_TOP_DB`` and ``VIEWS_TILE_DB``.
        (``make ir-flat``)
    * - manifest
      - ``MANIFEST.txt``
-     - every view with its size, hash and source, the run, the commit and
-       sign-off's verdict on each database
+     - every view with its size, hash and source, the run, the commit, every
+       file of the checkout that differs from it, and sign-off's verdict on
+       each database
 
 Corners are named as in sign-off (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V
 0 C). The Liberty files keep the flow's names slow, typical and fast for the
@@ -84,12 +85,17 @@ that its inputs belong together before it copies anything:
 - the netlists, SPEF, scan lists, the tile's views and the IR tables must be
   newer than the databases or sign-off files they were made from;
 - the tile cell in the top's GDS must hold the same cells, instances, shapes
-  and labels as the tile's own GDS.
+  and labels as the tile's own GDS;
+- the checkout must not differ from its commit in any tracked file except
+  those that sign-off's ``--record`` rewrites in the same run
+  (``runs/signoff.csv``, given by ``make signoff``), which the manifest names.
+  Untracked files are listed without failing.
 
 ``make views-bad-input`` shows each check failing: a top database that does
 not exist, an IR table older than sign-off's drop files, an emptied view, the
-tile's sign-off record offered for the top, and a top GDS whose tile cell is
-empty. On r13 and r09, ``make views`` took 3.5 minutes, most of it in the
+tile's sign-off record offered for the top, a top GDS whose tile cell is
+empty, and a clone of the commit with one constraint changed beside its
+rewritten ``runs/signoff.csv``. On r13 and r09, ``make views`` took 3.5 minutes, most of it in the
 three timing-model sessions of the top.
 
 Notes on the views:

@@ -173,6 +173,50 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - -
      - -
      - r14_forward_latency.rst
+   * - r15
+     - c502d83
+     - vcn
+     - power-virus IR map per tile instance at 1.2 times power, on r13 and r09
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r15_ir_virus.rst
+   * - r16
+     - 34ffba7
+     - vcn_tile, vcn
+     - 383-row tile and trunk ECO; tile sign-off failed ir (0.550%), top passed all else
+     - +5.4 / +13.7
+     - 0
+     - +0.9 / +10.2 (FF)
+     - 0
+     - 0
+     - 4,025 / 3,840
+     - r16_closure.rst
+   * - r17
+     - b9525ff, ccdea7a
+     - vcn_tile, vcn
+     - tile SIGNOFF OPEN (ir), top SIGNOFF OPEN (levels, from the tile); not a release
+     - +5.2 / +5.9
+     - 0
+     - +6.2 / +9.1 (FF)
+     - 0
+     - 0
+     - 4,045 / 3,831
+     - r17_release.rst
+   * - r18
+     - 23cbdae, b87ea00
+     - vcn_tile, vcn
+     - clean make signoff in one piece: SIGNOFF PASS at both levels, every project check passed; the run of release 1.0
+     - +6.9 / +6.2
+     - 0
+     - +6.1 / +10.3 (FF)
+     - 0
+     - 0
+     - 4,016 / 3,793
+     - r18_clean_signoff.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written
@@ -207,47 +251,28 @@ Function runs under the sign-off command, at commit 0883505 (RTL):
      - pass; mutants 28 of 30 and 20 of 20 in control logic; survivors 3 and
        18 change only switches that carry inactive elements, which no port
        shows
-   * - r15
-     - c502d83
-     - vcn
-     - power-virus IR map per tile instance at 1.2 times power, on r13 and r09
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - r15_ir_virus.rst
-   * - r16
-     - 34ffba7
-     - vcn_tile, vcn
-     - 383-row tile and trunk ECO; tile sign-off failed ir (0.550%), top passed all else
-     - +5.4 / +13.7
-     - 0
-     - +0.9 / +10.2 (FF)
-     - 0
-     - 0
-     - 4,025 / 3,840
-     - r16_closure.rst
-   * - r17
-     - b9525ff, ccdea7a
-     - vcn_tile, vcn
-     - release 1.0: tile SIGNOFF OPEN (ir), top SIGNOFF OPEN (levels, from the tile)
-     - +5.2 / +5.9
-     - 0
-     - +6.2 / +9.1 (FF)
-     - 0
-     - 0
-     - 4,045 / 3,831
-     - r17_release.rst
-   * - r18
-     - 23cbdae, b87ea00
-     - vcn_tile, vcn
-     - clean make signoff in one piece: SIGNOFF PASS at both levels, every project check passed
-     - +6.9 / +6.2
-     - 0
-     - +6.1 / +10.3 (FF)
-     - 0
-     - 0
-     - 4,016 / 3,793
-     - r18_clean_signoff.rst
+
+Releases
+--------
+
+A release is a commit whose one clean ``make signoff`` passed at both levels.
+Each release is named by its commit, because a git tag does not travel with a
+clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - how the run relates to the commit
+   * - 1.0
+     - 240f4c8
+     - r18
+     - The flow ran at 23cbdae, and the sign-off runs and project checks at
+       b87ea00, which removes only a pending row. The commits after b87ea00
+       up to 240f4c8 change only documents, pictures, ``runs/signoff.csv`` and a
+       rewrite of ``flow/tile/pdn.tcl`` whose rebuilt supply shapes are
+       identical to r18's.
+
+Run r17 is not a release, because it left the tile SIGNOFF OPEN.

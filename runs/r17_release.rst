@@ -1,9 +1,11 @@
-r17: release run
-================
+r17: release candidate run
+==========================
 
 Run r17 built both levels from an empty ``build/`` in a fresh clone with
 ``make signoff JOBS=8`` at commit b9525ff (flow threads pinned at eight for
-the tile and six for the top). It gave the figures of release 1.0.
+the tile and six for the top). Its commit is not a release, because the
+tile's sign-off stayed OPEN; release 1.0 is commit 240f4c8, with run r18 as
+its run.
 
 How it ran
 ----------

@@ -22,17 +22,19 @@ with an empty `build/`, 3 h 13 min, exit status 0. Its flow ran at commit
 23cbdae and its sign-off runs and project checks at commit b87ea00, which
 removes only the pending row of the tile's VDD drop (the clone was
 fast-forwarded to it while the top's flow ran, after `signoff --only ir` on
-the routed tile showed that row had nothing left to fail). Later commits
-change only documents, the run's pictures and `runs/signoff.csv`, which that
-run wrote with `--record`, and one rewrite of `flow/tile/pdn.tcl` (commit
-3285cf5) that puts both strap offsets through one procedure; the rebuilt
-floorplan's supply shapes are identical to r18's.
+the routed tile showed that row had nothing left to fail). The commits after
+b87ea00 up to 240f4c8 change only documents, the run's pictures and
+`runs/signoff.csv`, which that run wrote with `--record`, and one rewrite of
+`flow/tile/pdn.tcl` (commit 3285cf5) that puts both strap offsets through one
+procedure; the rebuilt floorplan's supply shapes are identical to r18's.
 
-Release 1.0 is the commit tagged `release-1.0`, built by run r17
-(`runs/r17_release.rst`), where the tile was SIGNOFF OPEN on its VDD drop
-(0.520%) and the top on `levels`. The only open item now is the nine-cycle
-forward bound, which is a listed miss in `signoff/pending` and is not a
-sign-off check.
+A release is a commit whose one clean `make signoff` passed at both levels,
+and it is named by that commit, because a git tag does not travel with a
+clone. Release 1.0 is commit 240f4c8, with r18 as its run. Run r17
+(`runs/r17_release.rst`) left the tile SIGNOFF OPEN on its VDD drop (0.520%)
+and the top on `levels`, so its commit is not a release. The only open item
+now is the nine-cycle forward bound, which is a listed miss in
+`signoff/pending` and is not a sign-off check.
 
 | target | limit | measured (r18) |
 |---|---|---|
@@ -133,10 +135,11 @@ Known weaknesses:
 - `scripts/check_xprop.py` rewrites two array assignments of
   `rtl/vcn_settings.sv` into loops in a scratch copy, because Icarus 13 cannot
   read them.
-- `make signoff` writes the view manifest without a run name (`VIEWS_RUN`
-  is not set by the recipe); r18's manifest names commit b87ea00 "with
+- r18's view manifest has no run name and names commit b87ea00 "with
   uncommitted changes", which are the `runs/signoff.csv` that `--record`
-  wrote.
+  wrote. `make signoff` now names the run (`SIGNOFF_RUN`) and that file, and
+  the manifest fails on any other change to the checkout; no full run has
+  used this yet.
 - The flow-only hold uncertainty of 20 ps on the tiles' clock pins
   (`constraints/vcn.sdc`) rests on run r12, where hold repaired to +12 ps on
   global-route wires read -0.9 ps once extracted.
@@ -182,10 +185,29 @@ Icarus and pytest where they are missing) and runs `make ci`:
   top's synthesis;
 - `make early`: `signoff run --early` at both levels.
 
-`make signoff` runs outside CI, in 3 h 13 min on 15 cores (r18). It builds
-both levels from synthesis to GDS (`make -C flow all`: the tile, its hold ECO
-and views, then the top and its trunk ECO), runs `signoff` at both levels,
-the project's own checks of the results, and the hand-off views:
+`make signoff` runs outside CI. It builds both levels from synthesis to GDS,
+runs `signoff` with `--record` at both levels, the project's own checks of the
+results, and the hand-off views. Steps whose inputs are ready run side by
+side, within 15 threads:
+
+1. The tile's flow, its hold ECO and its views (8 threads).
+2. The tile's sign-off (`-j 5`) and its scan and layout checks beside the
+   top's flow and trunk ECO (6 threads), which needs only the tile's views
+   and GDS.
+3. The top's scan, flat timing, clock and layout checks once the top is
+   built, and the top's sign-off (`-j 9`) once the tile's sign-off has
+   ended, because its `levels` check reads the tile's report.
+4. The IR checks (`ir-map`, `ir-flat`, `ir-virus`) once the top's sign-off
+   has ended, since they read both levels' sign-off folders, then the views.
+
+Every step runs even if another reports a miss, unless a flow step that it
+needs has failed. Each step writes its own log under `build/logs/signoff`,
+and the target fails at the end, naming every step that failed or could not
+run. The view manifest names the run (`SIGNOFF_RUN`, by default its start
+time) and accepts `runs/signoff.csv` as the only change to the checkout. Run
+r18 took 3 h 13 min with every step in turn. The side-by-side order has been
+tried only with `make -n signoff` and with stand-ins for every tool, not in a
+full run. The project's checks of the results are:
 
 | target | check |
 |---|---|
