@@ -54,9 +54,9 @@ def throughput(args):
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(one_run, cases)
 
-    # slots reserved at acceptance never hold the network, so the lost cycles are issue waits
+    # reserved slots never hold the network, so the lost cycles are issue waits
     stalls, stall_label = "hold_cycles", "held %"
-    if args.slots == "acceptance":
+    if args.slots != "grant":
         stalls, stall_label = "slot_wait_cycles", "wait %"
     print(f"Slots {args.slots}, rotation {args.rotation}")
     for name, title in WORKLOADS:
@@ -192,7 +192,7 @@ def main():
     table.add_argument("--warmup", type=int, default=200)
     table.add_argument("--return-latency", type=int, default=4)
     table.add_argument("--jobs", type=int, default=4)
-    table.add_argument("--slots", choices=["grant", "acceptance"], default="grant")
+    table.add_argument("--slots", choices=["grant", "acceptance", "offered"], default="grant")
     table.add_argument("--rotation", choices=["round_robin", "packed", "free_credits"],
                        default="round_robin")
     table.add_argument("--per-seed", action="store_true")
@@ -207,6 +207,8 @@ def main():
     if args.command == "throughput":
         if args.rotation == "free_credits" and args.slots != "acceptance":
             parser.error("--rotation free_credits needs --slots acceptance")
+        if args.slots == "offered" and args.rotation == "free_credits":
+            parser.error("--slots offered takes --rotation round_robin or packed")
         throughput(args)
     elif args.command == "virus":
         virus_report(args)

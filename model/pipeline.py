@@ -4,7 +4,7 @@ import random
 
 from .network import (
     ELEMENTS, FULL_MASK, SettingsGenerator, backward, destinations, forward, popcount,
-    target_set)
+    positions, target_set)
 
 LANES = 16
 FORWARD_STAGES = 8
@@ -106,10 +106,12 @@ class CycleModel:
 
     def __init__(self, depth, workload, return_latency=4, fifo_entries=32,
                  rotation="round_robin", arbitration="round_robin", slots="grant"):
-        if slots not in ("grant", "acceptance"):
+        if slots not in ("grant", "acceptance", "offered"):
             raise ValueError(f"unknown slot rule {slots}")
         if rotation == "free_credits" and slots != "acceptance":
             raise ValueError("rotation free_credits needs slots reserved at acceptance")
+        if slots == "offered" and rotation not in ("round_robin", "packed"):
+            raise ValueError("slots offered needs rotation round_robin or packed")
         self.depth = depth
         self.workload = workload
         self.return_latency = return_latency
@@ -132,6 +134,9 @@ class CycleModel:
         self.op_valid = 0
         self.credits = [depth] * ELEMENTS
         self.run_length = [ELEMENTS] * ELEMENTS
+        self.issue_offset = 0
+        self.decided = None
+        self.valid = [False, False]
 
         self.ready = [False, False]
         self.priority = 0
@@ -166,11 +171,17 @@ class CycleModel:
             self.pending[port] = self.workload.next_group(None, port)
         return True
 
+    def offer(self, port):
+        """Valid of one port in this cycle. Both ports offer all the time in every run."""
+        return self.port_valid(port)
+
     def issue(self):
         for port in (0, 1):
-            if self.ready[port] and self.port_valid(port):
+            if self.ready[port] and self.valid[port]:
                 group = self.pending[port]
                 self.pending[port] = None
+                if self.slots == "offered" and group is not self.decided:
+                    raise AssertionError(f"cycle {self.cycle}: transfer of a group not decided")
                 group.index = len(self.accepted)
                 group.tag = group.index & 0xFF
                 group.accepted = self.cycle
@@ -274,6 +285,9 @@ class CycleModel:
         if self.rotation == "free_credits":
             group.offset = self.free_start(group.count)
             self.offset = (group.offset + group.count) % ELEMENTS
+        elif self.slots == "offered":
+            if group.offset != (self.offset if self.rotation == "round_robin" else 0):
+                raise AssertionError(f"cycle {self.cycle}: issue offset differs from F1 offset")
         else:
             group.offset = self.offset
         if self.rotation == "round_robin":
@@ -322,6 +336,53 @@ class CycleModel:
                 runs[p] = 0 if low[p] else runs[(p + 1) % ELEMENTS] + 1
         return runs
 
+    # SLOTS RESERVED FOR THE OFFERED MASK
+    def decide_offered(self, group, transfers, allowed):
+        """Credits and the issue ready for the next cycle, from the offers of this cycle.
+
+        The credit register lags a decision by one cycle. The decided group's set is charged
+        in the next cycle if it transfers, and it is already kept out of that cycle's
+        decision, so a withdrawn offer gives its credits back one cycle late.
+        """
+        decided = self.decided
+        self.decided = None
+        charged = decided.targets if decided is not None and decided is group else 0
+        withdrawn = decided.targets if decided is not None and decided is not group else 0
+        if withdrawn and self.rotation == "round_robin":
+            self.issue_offset = decided.offset
+        credits = [
+            self.credits[p] + (transfers >> p & 1) - (charged >> p & 1)
+            for p in range(ELEMENTS)]
+        for p in range(ELEMENTS):
+            if credits[p] < 0 or credits[p] > self.depth:
+                raise AssertionError(f"cycle {self.cycle} position {p}: credit out of range")
+        free = [credits[p] - (withdrawn >> p & 1) for p in range(ELEMENTS)]
+
+        # The port that transfers now offers its next group only in the next cycle, so its
+        # mask is not known here and it gets no ready.
+        if group is not None and self.arbitration == "round_robin":
+            self.priority = 1 - group.port
+        order = [self.priority, 1 - self.priority] if self.arbitration == "round_robin" else [0, 1]
+        known = [self.valid[port] and (group is None or group.port != port) for port in (0, 1)]
+        chosen = next((port for port in order if known[port]), None)
+        self.ready = [False, False]
+        self.credits = credits
+        if chosen is None or not allowed:
+            return True
+
+        offered = self.pending[chosen]
+        count = popcount(offered.mask)
+        offset = self.issue_offset if self.rotation == "round_robin" else 0
+        targets = target_set(count, offset)
+        if any(free[p] < 1 for p in positions(targets)):
+            return False
+        offered.count, offered.offset, offered.targets = count, offset, targets
+        if self.rotation == "round_robin":
+            self.issue_offset = (offset + count) % ELEMENTS
+        self.decided = offered
+        self.ready[chosen] = True
+        return True
+
     def staging_write(self, group):
         if self.write_q != group.targets:
             raise AssertionError(f"cycle {self.cycle}: write vector does not match group")
@@ -361,6 +422,7 @@ class CycleModel:
 
     # ONE CYCLE
     def step(self):
+        self.valid = [self.offer(0), self.offer(1)]
         takes = self.workload.lane_takes()
         transfers = self.lane_transfers(takes)
         group = self.issue()
@@ -385,9 +447,9 @@ class CycleModel:
 
         # credits and slot ready, before the stages move
         slots_free = True
+        if self.slots != "grant" and next_hold:
+            raise AssertionError(f"cycle {self.cycle}: reserved slots missing at F7")
         if self.slots == "acceptance":
-            if next_hold:
-                raise AssertionError(f"cycle {self.cycle}: reserved slots missing at F7")
             next_credits, slots_free = self.reserve(group)
 
         # forward stages move together
@@ -424,9 +486,12 @@ class CycleModel:
         fifo_room = self.fifo_count < self.fifo_entries
         if not fifo_room and not next_hold:
             self.fifo_full_cycles += 1
+        if self.slots == "offered":
+            slots_free = self.decide_offered(group, transfers, fifo_room and not next_hold)
+        else:
+            self.arbitrate(group, fifo_room and not next_hold and slots_free)
         if fifo_room and not next_hold and not slots_free:
             self.slot_wait_cycles += 1
-        self.arbitrate(group, fifo_room and not next_hold and slots_free)
         self.cycle += 1
 
     def run(self, groups, warmup=200):

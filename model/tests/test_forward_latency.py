@@ -1,3 +1,5 @@
+import random
+
 import pytest
 
 from model.network import FULL_MASK
@@ -105,3 +107,122 @@ class CreditsClampedAtZero(CycleModel):
 def test_grant_check_catches_group_admitted_without_slots():
     with pytest.raises(AssertionError, match="reserved slots missing"):
         CreditsClampedAtZero(4, Workload("stress20", 1), slots="acceptance").run(500)
+
+
+# SLOTS RESERVED FOR THE OFFERED MASK
+def offered(depth, workload, arbitration="round_robin"):
+    return CycleModel(depth, workload, slots="offered", arbitration=arbitration)
+
+
+@pytest.mark.parametrize("depth", [2, 4, 6])
+def test_offered_dense_groups_reuse_each_credit_every_nine_cycles(depth):
+    model = offered(depth, fixed([FULL_MASK]))
+    result = model.run(300, warmup=20)
+    assert result["groups_per_cycle"] == pytest.approx(depth / 9)
+    accepted = [group.accepted for group in model.accepted[20:300]]
+    assert all(later - earlier == 9 for earlier, later in zip(accepted, accepted[depth:]))
+
+
+class OfferedCreditAudit(CycleModel):
+    def step(self):
+        super().step()
+        for p in range(32):
+            flight = sum(1 for group in self.stages[1:8]
+                         if group is not None and group.targets >> p & 1)
+            occupancy = self.written[p] - self.taken[p]
+            assert self.depth - self.credits[p] == occupancy + flight
+
+
+@pytest.mark.parametrize("name", ["mixed", "stress20"])
+def test_offered_credits_count_occupancy_and_writes_in_flight(name):
+    OfferedCreditAudit(4, Workload(name, 2), slots="offered").run(500)
+
+
+@pytest.mark.parametrize("depth, name", [
+    (4, "mixed"), (4, "stress20"), (6, "mixed"), (6, "stress20")])
+def test_offered_groups_written_seven_cycles_after_acceptance(depth, name):
+    model = offered(depth, Workload(name, 1))
+    result = model.run(500)
+    assert result["max_forward_cycles"] == 7
+    assert result["hold_cycles"] == 0
+    assert all(group.written == group.accepted + 7 for group in model.accepted[:700])
+
+
+@pytest.mark.parametrize("depth, name, cycles", [
+    (4, "mixed", 796),
+    (4, "stress20", 1060),
+    (6, "mixed", 589),
+    (6, "stress20", 761),
+])
+def test_offered_figures(depth, name, cycles):
+    assert offered(depth, Workload(name, 1)).run(500)["cycles"] == cycles
+
+
+class Withdrawing(CycleModel):
+    """Register file that drops an offer in one cycle of five and offers a new group later."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.withdraw_random = random.Random(5)
+        self.withdrawn = 0
+
+    def offer(self, port):
+        if self.withdraw_random.random() < 0.2:
+            self.withdrawn += self.pending[port] is not None
+            self.pending[port] = None
+            return False
+        return super().offer(port)
+
+
+class WithdrawingAudit(Withdrawing, OfferedCreditAudit):
+    pass
+
+
+def test_withdrawn_offer_gives_its_credits_back():
+    model = WithdrawingAudit(4, Workload("stress20", 3), slots="offered")
+    result = model.run(500)
+    assert model.withdrawn > 100
+    assert result["hold_cycles"] == 0
+    assert all(group.written == group.accepted + 7 for group in model.accepted[:700])
+
+
+def test_port_that_transfers_waits_a_cycle():
+    model = offered(4, fixed([0x1]), arbitration="port0")
+    assert model.run(100, warmup=0)["groups_per_cycle"] == 1.0
+    ports = [group.port for group in model.accepted[:100]]
+    assert all(ports[n] != ports[n + 1] for n in range(99))
+
+
+class PortZeroOnly(CycleModel):
+    def offer(self, port):
+        return port == 0 and super().offer(port)
+
+
+def test_one_port_alone_gets_every_other_cycle():
+    model = PortZeroOnly(4, fixed([0x1]), slots="offered")
+    assert model.run(100, warmup=0)["groups_per_cycle"] == 0.5
+
+
+def test_offered_needs_known_rotation():
+    with pytest.raises(ValueError):
+        CycleModel(4, fixed([0x1]), slots="offered", rotation="free_credits")
+
+
+# CHECKS FAIL ON A BROKEN OFFERED RULE
+class OfferedCreditOneTooMany(CycleModel):
+    """Credit count that starts one entry above the bank depth."""
+
+    def decide_offered(self, group, transfers, allowed):
+        self.depth += 1
+        try:
+            return super().decide_offered(group, transfers, allowed)
+        finally:
+            self.depth -= 1
+
+
+def test_grant_check_catches_offered_credit_one_too_many():
+    model = OfferedCreditOneTooMany(4, Workload("stress20", 1), slots="offered")
+    model.credits = [5] * 32
+    with pytest.raises(AssertionError, match="reserved slots missing|overrun"):
+        model.run(500)
+
