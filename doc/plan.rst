@@ -414,7 +414,7 @@ used by a group accepted in cycle ``a`` can admit another group in ``a + 10``
 at the earliest. Every group then takes seven cycles, but throughput falls
 short.
 
-.. list-table:: Forward rules in the reference model, eight seeds (run r14)
+.. list-table:: Forward rules in the reference model, eight seeds (runs r14 and r19)
    :header-rows: 1
 
    * - rule
@@ -442,17 +442,39 @@ short.
      - 0.7227 (0.7188)
      - 0.6027
      - 7
+   * - credits for the offered mask, returned on the lane transfer
+     - 4
+     - 0.6402 (0.6356)
+     - 0.5010
+     - 7
+   * - credits for the offered mask, returned on the lane transfer
+     - 6
+     - 0.8690 (0.8624)
+     - 0.6989
+     - 7
 
 A mixed group uses half the positions on average, so 0.9 groups per cycle
 keeps about 4.5 credits of every position in the ten-cycle loop, and the
 ready must keep up to three more free for the groups whose counts it cannot
 know. No depth from 2 to 6 provides both. Choosing the start where credits
-are free does not help, because the admitted group may be dense. We keep the
-requirement's wording and the 0.9 figure, and list the bound as an open item
-with its best figures: 7 cycles at 0.7227 groups per cycle at depth 6, or
-0.9373 groups per cycle at 22 cycles with the write grant. The testbench
-asserts that every group is written seven cycles after acceptance plus the
-cycles it was held.
+are free does not help, because the admitted group may be dense.
+
+A fourth rule removes both losses (run r19). The ready for the next cycle is
+decided from the mask that the other port offers now, with its start taken
+from an issue offset that advances at each ready, so every admitted group is
+counted at its own positions. A lane transfer frees its credit in the same
+cycle, and the loop shrinks to nine cycles. The port that transfers in the
+deciding cycle gets no ready for the next one, and a mask must not change
+while its valid stays high. Every group still takes seven cycles, but a mixed
+group keeps 0.45 x 9 = 4.05 credits of every position busy at 0.9 groups per
+cycle, which depth 4 cannot hold even with lanes that never stall. The model
+gives 0.6402 at depth 4 and 0.8690 at depth 6. Its ready path from the issue
+mask pins, with a 32-bit popcount, was estimated at 608 ps of LVT cells
+against about 545 ps left after the input delay. We keep the requirement's
+wording and the 0.9 figure, and list the bound as an open item with its best
+figures: 7 cycles at 0.8690 groups per cycle at depth 6, or 0.9373 groups per
+cycle at 22 cycles with the write grant. The testbench asserts that every
+group is written seven cycles after acceptance plus the cycles it was held.
 
 Workloads
 ---------
