@@ -37,12 +37,13 @@ export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/post_detail_place.tcl
 
 # CLOCK TREE
-# Timing is repaired in POST_CTS_TCL, after the SDC is read again on the tree.
-export PRE_CTS_TCL = $(TILE_DIR)/../pre_cts.tcl
-export POST_CTS_TCL = $(TILE_DIR)/../post_cts.tcl
+# The builder's settings are made in PRE_CTS_TCL, which lists the nets it
+# builds. The bank gates are placed on the tree and timing is repaired in
+# POST_CTS_TCL, after the SDC is read again on the tree.
+export PRE_CTS_TCL = $(TILE_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TILE_DIR)/post_cts.tcl
 export FLOW_SDC = $(REPO_DIR)/constraints/vcn_tile.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # Hold is repaired to 12 ps, which covers the 4 to 6 ps that a block's hold
 # loses in flat timing at the top. Sign-off's extraction of the first routed

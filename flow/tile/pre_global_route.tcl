@@ -8,3 +8,27 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
+
+# CLOCK ROUTING RULE
+# The tree is built on M5's resistance, and the router is held near that by
+# the platform's clock layers (M4 to M6) and, on every clock net above the
+# flops, double width and double spacing. The nets into the flops keep the
+# default rule for pin access.
+create_ndr -name clock_double -spacing 2* -width 2*
+set rule [[ord::get_db_block] findNonDefaultRule clock_double]
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  $net setNonDefaultRule $rule
+  incr ruled
+}
+utl::info FLW 974 "Clock rule clock_double on $ruled nets above the flops"

@@ -1,0 +1,2 @@
+source $::env(TILE_FLOW_DIR)/clock_banks.tcl
+source $::env(TILE_FLOW_DIR)/../post_cts.tcl
