@@ -349,14 +349,25 @@ spine's, and the flat timing takes it over every register, the tiles'
 included. The trunk ECO keeps the spine at the tiles' mean, so the two
 references agree to within the ECO's spread.
 
-Inside the tile the spread of clock arrival (230 to 331 ps at SS in r09, 236
-to 326 ps in the 383-row tile) comes from the clock gates. The forward and
-return stages sit behind eleven gates of their own, and every bank entry
-behind a gate of its own (128 of them, four to eight flops each). The tree
-builder gives each entry's gated net two levels of BUFx12 and puts delay
-buffers above the banks' gates to balance them against the stage gates, which
-overshoots: the latest flops are bank entries at the far end of a leaf with
-three delay buffers above it.
+Inside the tile the clock passes eleven stage gates (the forward and return
+stages, 256 to 432 flops each) and 128 bank entry gates (eight flops each),
+and 128 bank pointer flops are ungated. The tree builder builds the root's
+tree and the eleven stage gates' trees from BUFx4 to BUFx12, with leaf
+clusters of up to 30 flops within 40 um and no dummy loads. The bank gates'
+nets get no tree: each gate drives its eight flops directly, over about 3 um
+of wire. Their delay is then the gate's own, so the bank flops would be about
+110 ps early on the root's gate tree and 45 ps late on the leaves beside the
+pointer flops (placement estimates at SS). Each bank gate is therefore hung
+on the nearest net one level above those leaves, a buffer delay earlier.
+Release 1.0's tree gave every bank net a root buffer and two branch buffers
+of BUFx12 and balanced the banks by delay buffers and dummy loads, which put
+19% of the tile's power-virus power in clock tree cells (5.59 mW of 28.87 mW,
+run r18).
+
+Clock nets above the flops are routed under a rule of double width and
+double spacing on the platform's clock layers (M4 to M6), so that the routed
+tree stays near the built one, which is estimated on M5. In r18 routing added
+20 ps to the built skew (47.6 ps after the tree, 67.4 ps routed, at SS).
 
 Resets
 ------
