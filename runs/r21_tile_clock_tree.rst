@@ -1,0 +1,117 @@
+r21: tile clock tree for its loads
+==================================
+
+Release 1.0's tile spent 5.59 mW of its 28.87 mW power-virus power in clock
+tree cells (sign-off's ``power/instances.tsv`` of run r18): 335 leaf buffers,
+459 other tree buffers, 284 dummy loads and 18 delay buffers, all BUFx12.
+Reading the tree by net showed where it goes. The builder got every gated
+net, so each of the 128 bank entry gates (eight flops each) got a root buffer
+and two branch buffers (384 BUFx12 for 1,024 flops, ``Path depth 2 - 2`` for
+every bank net in the tree log), and the leaf clusters of the stage gates'
+trees averaged eleven flops on a BUFx12. The banks were then balanced against
+the stage gates by delay buffers and dummy loads.
+
+Trials
+------
+
+Each trial rebuilt the tree from the same placed tile (``3_place.odb`` of
+this run, which repeats r18's placement) with one openroad session for the
+tree and another for the figures, in a scratch folder outside the
+repository. Skew and insertion are the project's clock report on placement
+estimates (clock wires on M5). Power is our own estimate at TT with the
+clock activity propagated by OpenSTA, not sign-off's power on the power-virus
+run, and serves only to compare the trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - settings
+     - leaf / other / delay buffers, dummy loads
+     - tree power (own estimate)
+     - insertion at SS, skew SS / FF
+   * - r18
+     - BUFx12 only, every gated net built
+     - 335 / 460 / 18, 284
+     - 4.77 mW
+     - 246.2 to 335.2 ps, 47.6 / 30.4 ps
+   * - A
+     - BUFx4 to BUFx12, clusters of 30 within 40 um, no dummy loads
+     - 184 / 448 / 17, 0
+     - 2.82 mW
+     - 249.9 to 337.1 ps, 48.3 / 30.8 ps
+   * - B
+     - A, bank nets not built
+     - 184 / 64 / 4, 0
+     - 2.40 mW
+     - 181.5 to 353.7 ps, 139.6 / 85.8 ps
+   * - C
+     - B, bank gates moved to the ungated tree's leaves
+     - 153 / 62 / 4, 0
+     - 2.22 mW
+     - 251.4 to 378.1 ps, 88.3 / 50.5 ps
+   * - C2 (taken)
+     - B, bank gates one level above those leaves
+     - 153 / 62 / 4, 0
+     - 2.22 mW
+     - 251.4 to 349.5 ps, 59.7 / 34.3 ps
+   * - C3
+     - C with ICGx2 bank gates
+     - 153 / 62 / 4, 0
+     - 2.22 mW
+     - 251.4 to 367.3 ps, 77.4 / 45.6 ps
+   * - E
+     - B with ``-no_insertion_delay``
+     - 162 / 36 / 0, 0
+     - 2.08 mW
+     - 153.3 to 367.5 ps, 189.7 / 111.2 ps
+
+In B the bank gates stay on the builder's gate tree, which counts no delay
+below a gate whose net it did not build, so the bank flops came 110 ps before
+the stage flops (mean 225 against 295 to 349 ps at SS). On the leaves of the
+ungated tree (C) they came 45 ps late, one gate delay after the pointer flops
+beside them. One level higher (C2) the bank flops span 321 to 350 ps at SS,
+and the stage groups 290 to 329 ps. ICGx2 bank gates load the leaves more
+than they gain (C3). With ``-no_insertion_delay`` every gate joins the
+register tree and the stage trees hang below it (E).
+
+The skew of C2 is no longer set by the banks but by the spread between the
+stage gates' own trees (benes3 mean 295 ps, benes1 319 ps at SS) and by the
+unequal load of the eight nets that carry the bank gates (16 gates each on
+average). Neither was reworked in this run.
+
+Flow run
+--------
+
+The flow (commit f3a4787, ``make -C flow tile-eco``, eight threads) gave::
+
+    [INFO FLW-0973] Moved 128 bank gates to 8 nets of the ungated tree, removed 33 unloaded tree buffers
+    4_cts, clk, 4640 clock pins, placement estimate
+    slow: insertion 251.4 to 348.0 ps, skew 58.1 ps
+    fast: insertion 142.6 to 197.0 ps, skew 33.8 ps
+    [INFO FLW-0974] Clock rule clock_double on 66 nets above the flops
+    5_1_grt, clk, 4640 clock pins, global routes
+    slow: insertion 258.7 to 355.6 ps, skew 57.5 ps
+    fast: insertion 147.1 to 201.4 ps, skew 33.1 ps
+
+Against the issue's targets, on this run so far:
+
+- tree power: about 53% below r18's settings by our own estimate, which
+  meets the 30% target if sign-off's power agrees; sign-off's power was not
+  run on this tree;
+- skew at SS: 58.1 ps built and 57.5 ps at global route, against the target
+  of 50 ps, which is missed;
+- insertion: 251.4 to 348.0 ps at SS, against 246.2 to 335.2 ps for r18's
+  tree built on the same placement.
+
+Not run or open
+---------------
+
+- Detailed routing of this tree was started; its figures are in the run
+  table once it ends. Hold, setup and sign-off of the tile on this tree were
+  not run.
+- The 50 ps skew target is missed by 8 ps at build. What limits it is the
+  spread between the stage gates' trees and the bank gates' unequal taps, as
+  above.
+- The bank gates are moved after the builder has balanced its trees, so the
+  builder never sees the load they add to the eight tap nets.
