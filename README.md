@@ -33,15 +33,31 @@ and it is named by that commit, because a git tag does not travel with a
 clone. Release 1.0 is commit 240f4c8, with r18 as its run. Run r17
 (`runs/r17_release.rst`) left the tile SIGNOFF OPEN on its VDD drop (0.520%)
 and the top on `levels`, so its commit is not a release. The only open item
-now is the nine-cycle forward bound, which is a listed miss in
-`signoff/pending` and is not a sign-off check.
+in release 1.0 is the nine-cycle forward bound, which is a listed miss in
+`signoff/pending` and is not a sign-off check. The table below gives release
+1.0's figures.
+
+Release 1.1, which rebuilds the clock trees of both levels for their loads
+with the RTL frozen, is in progress and has no clean run yet, so the head of
+`main` is not a release. The tile's new tree landed at commit f3a4787: no
+tree on the 128 bank entry gates, which drive their eight flops directly and
+hang one level above the leaves of the ungated tree, BUFx4 to BUFx12 sized
+for their loads, no dummy loads, and a double-width, double-spacing routing
+rule on the clock nets above the flops (run r21, `runs/r21_tile_clock_tree.rst`).
+Built on r18's placement it has 153 leaf and 62 other tree buffers and 4 delay
+buffers, against 335, 460 and 18 with 284 dummy loads, and draws about half the
+clock tree power by our own estimate at TT. Its skew at SS is 58.1 ps after
+the tree and 57.5 ps at global route, against the release's target of 50 ps,
+so that target is missed so far. `make signoff` at the head builds this
+tree, which has not been routed to the end or signed off; release 1.0 is
+rebuilt from commit 240f4c8.
 
 | target | limit | measured (r18) |
 |---|---|---|
 | sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed |
 | sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed |
 | mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 (bench run `test=mixed`) |
-| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.72 groups per cycle (r14), open |
+| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.869 groups per cycle, depth 6 (model, r19), open |
 | tile setup and hold at sign-off | 0 | setup +6.90 ps (SS), hold +6.11 ps (FF) |
 | top setup and hold at sign-off | 0 | setup +6.2 ps (SS), hold +10.3 ps (FF) |
 | flat timing | 0 | setup +15.4 ps (SS), hold +3.9 ps (FF), on a register-file data input into `u_tile0` |
@@ -90,9 +106,25 @@ Closed:
 Open, listed in `signoff/pending`:
 
 - the nine-cycle forward bound, which conflicts with the throughput target:
-  three ways of reserving staging slots at acceptance hold every group to
-  seven cycles but reach at most 0.7227 groups per cycle (r14, the plan,
-  section Forward latency).
+  three ways of reserving staging slots at acceptance (r14) and a fourth that
+  counts the offered group's own mask and returns each credit on the lane's
+  transfer (r19, a nine-cycle credit loop) hold every group to seven cycles,
+  but reach at most 0.6402 groups per cycle at depth 4 and 0.8690 at depth 6
+  in the reference model (the plan, section Forward latency).
+
+Open for release 1.1 (issue of the clock tree rework), with the run that
+gave the figure:
+
+- tile clock skew at SS at most 50 ps: 58.1 ps built, 57.5 ps at global
+  route (r21), limited by the spread between the stage gates' own trees and
+  the unequal load of the eight nets that carry the bank gates;
+- tile clock tree cells at least 30% below r18's 5.59 mW: about 53% below by
+  our own estimate at TT (r21); sign-off's power on the new tree was not run;
+- the top trunk under a routing rule, with the nine sinks within 10 ps before
+  any ECO and the top's skew at most 75 ps: not yet run to routing;
+- the block's power-virus power at least 4% below 255.86 mW, the steady-window
+  power measured on the routed top, and one clean `make signoff` of the
+  release.
 
 Margins against r09 (tile) and r13 (top): the tile gained 0.55 ps of setup
 and 3.41 ps of hold, and both levels' drops are lower. The top keeps 0.2 ps
@@ -115,10 +147,11 @@ Known weaknesses:
   measured.
 - The flat IR runs give every tile copy the cell powers of the one tile run,
   and leave out the package and the decap; they are static only.
-- The tile's own clock spread (107 ps of insertion range at SS in r18) comes
-  from its 128 per-entry bank gates, each with two levels of BUFx12 and delay
-  buffers above them (the plan, section Clocking). It is within limits and
-  was not reworked.
+- In release 1.0 the tile's own clock spread (107 ps of insertion range at
+  SS in r18) came from its 128 per-entry bank gates, each with two levels of
+  BUFx12 and delay buffers above them. The new tree (r21) moves the bank gates
+  after the builder has balanced its trees, so the builder never sees the
+  load they add to the eight nets that carry them.
 - The trunk ECO only speeds buffers up (SLVT twins), so it stops where the
   buffers on the latest sink's path also move the spine. It left the nine
   sinks 21.0 ps apart at SS and 26.4 ps at FF (r18; r17 15.2 and 18.0 ps),
