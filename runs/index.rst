@@ -217,6 +217,28 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0
      - 4,016 / 3,793
      - r18_clean_signoff.rst
+   * - r19
+     - de70f6c
+     - model
+     - reference model only: credits for the offered mask, returned on the lane transfer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r19_forward_mask_credits.rst
+   * - r21
+     - f3a4787
+     - vcn_tile
+     - clock tree rebuilt for its loads, global route; detailed route started
+     - +15.1 (global route, after repair)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - r21_tile_clock_tree.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written

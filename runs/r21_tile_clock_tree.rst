@@ -94,6 +94,11 @@ The flow (commit f3a4787, ``make -C flow tile-eco``, eight threads) gave::
     slow: insertion 258.7 to 355.6 ps, skew 57.5 ps
     fast: insertion 147.1 to 201.4 ps, skew 33.1 ps
 
+Global routing ended with no overflow (M2 45%, M3 49%, M4 36%, M5 28%, M6
+23% used), and the flow's repair after it left setup at +15.1 ps at SS on
+global-route parasitics (``bcast_out[13]``) and hold at +11.7 ps, against the
+flow's margin of 12 ps, after 207 hold endpoints were repaired.
+
 Against the issue's targets, on this run so far:
 
 - tree power: about 53% below r18's settings by our own estimate, which
