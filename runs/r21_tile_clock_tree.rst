@@ -11,6 +11,42 @@ every bank net in the tree log), and the leaf clusters of the stage gates'
 trees averaged eleven flops on a BUFx12. The banks were then balanced against
 the stage gates by delay buffers and dummy loads.
 
+By net, in our own estimate of r18's tree on this run's placement (TT,
+OpenSTA's propagated clock activity, so gated nets count less than in the
+power virus):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - cells
+     - power (own estimate)
+   * - eleven stage gates' trees, leaf buffers
+     - 300 BUFx12
+     - 2.62 mW
+   * - eleven stage gates' trees, other buffers
+     - 45 BUFx12
+     - 0.55 mW
+   * - 128 bank entry nets
+     - 384 BUFx12
+     - 0.52 mW
+   * - root's gate tree, leaf and other buffers
+     - 41 BUFx12
+     - 0.50 mW
+   * - ungated tree (bank pointers)
+     - 25 BUFx12
+     - 0.24 mW
+   * - dummy loads and delay buffers
+     - 284 and 18
+     - 0.34 mW
+   * - together
+     - 1,097
+     - 4.77 mW
+
+The stage gates' leaf buffers, which switch every cycle under the power
+virus, carry most of it: a BUFx12 for every eleven flops on average. The
+bank nets' buffers are the most numerous and the least used.
+
 Trials
 ------
 
