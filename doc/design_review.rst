@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the plan or the reason for none, and the test or
-run that covers it. Rows R12 and R13 come from a second reading of the plan.
+run that covers it. Rows R12 and R13 come from a second reading of the plan. Rows from R14 onwards
+come from a review of the tile's clock tree change in the Clocking section.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,53 @@ run that covers it. Rows R12 and R13 come from a second reading of the plan.
        power-virus power.
      - ``make ir-flat`` at 1.0 times against 2.5% and ``make ir-virus`` at
        1.2 times against 3% (runs r13, r15 and r16)
+   * - R14
+     - The clock routing rule is not in effect. ``create_ndr`` takes a
+       multiplier as ``*2``, and ``2*`` is rejected with twenty
+       ``ODB-1009 Invalid input`` warnings, so the 66 ruled nets of r21 route
+       at default width (24 nm on M4 and M5) with no spacing of their own.
+       The flow goes on without an error.
+     - high
+     - Create the rule as ``-width {M4:M6 *2} -spacing {M4:M6 *2}``, and stop
+       the flow when the rule's M5 width is not twice the layer's. The
+       tracks that the rule takes from the Benes band on M4 to M6 are then
+       measured at global route before it is kept.
+     - not yet covered; the rule's layer widths read back after
+       ``pre_global_route.tcl`` and M4 to M6 usage over the Benes band in
+       the next tile run to global route
+   * - R15
+     - Tile skew at SS is 58.1 ps built, against 50 ps for the release. The
+       bank flops are still the latest sinks (322.9 to 348.0 ps at SS, pointer
+       flops 316.6 to 339.0 ps, stage flops 289.8 to 328.9 ps), because the
+       bank gate (47.8 ps with eight flops at SS) is slower than the leaf
+       buffer it stands in for and the taps carry 12 to 21 gates. With the
+       20 ps that routing added in r18, the routed tile reaches about 78 ps,
+       and the top's 93.4 ps of r18 becomes about 104 ps against 100 ps.
+     - high
+     - Share the bank gates evenly over the taps, then balance after the
+       move. Delay the early stage trees (benes3 at 295 ps mean) to the bank
+       flops' mean arrival, since the builder balanced the trees before the
+       gates were moved.
+       The tile's skew at SS must be within 50 ps before the top is rebuilt.
+     - not yet covered; ``make -C flow tile-clock-report`` on the routed
+       tile and ``top-clock-report`` on the rebuilt top
+   * - R16
+     - The move finds the pointer tree by the builder's names
+       (``clkbuf*clk_regs*``) and checks only that one tap exists. If the
+       builder clusters the 128 pointer flops or builds fewer levels, the
+       nets one level above the leaves can be two or one (the root's own
+       net), and 64 to 128 bank gates hang on one buffer with no error. At
+       23 loads a tap already gives 49 ps of slew at SS.
+     - medium
+     - Fail the move when any tap takes more than 24 gates or when the gate
+       clock pins' slew at TT exceeds 60 ps, and report the gates per tap.
+     - not yet covered; a check at the end of ``clock_banks.tcl``, with the
+       tile clock report and sign-off's slew check on the routed tile
+   * - R17
+     - The plan gives leaf clusters of up to 30 flops, but the builder made
+       groups of up to 24 (``clustered in groups of up to 24`` in the tree
+       log, largest leaf fanout 24).
+     - low
+     - The plan states the built figure or the builder is given a size that
+       it keeps.
+     - tree log of the next tile run
