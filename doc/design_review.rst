@@ -153,9 +153,12 @@ come from a review of the tile's clock tree change in the Clocking section.
        the flow when the rule's M5 width is not twice the layer's. The
        tracks that the rule takes from the Benes band on M4 to M6 are then
        measured at global route before it is kept.
-     - not yet covered; the rule's layer widths read back after
-       ``pre_global_route.tcl`` and M4 to M6 usage over the Benes band in
-       the next tile run to global route
+     - ``flow/tile/pre_global_route.tcl`` reads the M5 width back and stops
+       the flow (FLW-0975) when it is not doubled. Global route of r21's tree
+       with the rule in effect (run r21): no overflow, M5 and M6 use 29.0%
+       and 24.9% against 28.4% and 22.9% without it, skew at SS 58.6 ps
+       against 57.5 ps. Detailed routing with the rule was not run. Usage
+       over the Benes band alone was not measured.
    * - R15
      - Tile skew at SS is 58.1 ps built, against 50 ps for the release. The
        bank flops are still the latest sinks (322.9 to 348.0 ps at SS, pointer
@@ -182,13 +185,13 @@ come from a review of the tile's clock tree change in the Clocking section.
      - medium
      - Fail the move when any tap takes more than 24 gates or when the gate
        clock pins' slew at TT exceeds 60 ps, and report the gates per tap.
-     - not yet covered; a check at the end of ``clock_banks.tcl``, with the
-       tile clock report and sign-off's slew check on the routed tile
+     - ``clock_banks.tcl`` stops (FLW-0976) when a tap takes more than 24
+       gates and reports the gates per tap; the slew check at TT is left to
+       sign-off's clocks check on the routed tile, not yet run
    * - R17
      - The plan gives leaf clusters of up to 30 flops, but the builder made
        groups of up to 24 (``clustered in groups of up to 24`` in the tree
        log, largest leaf fanout 24).
      - low
-     - The plan states the built figure or the builder is given a size that
-       it keeps.
-     - tree log of the next tile run
+     - The plan states the built figure (24 flops).
+     - tree log of run r21 (``CTS-0029``)

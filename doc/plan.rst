@@ -353,7 +353,7 @@ Inside the tile the clock passes eleven stage gates (the forward and return
 stages, 256 to 432 flops each) and 128 bank entry gates (eight flops each),
 and 128 bank pointer flops are ungated. The tree builder builds the root's
 tree and the eleven stage gates' trees from BUFx4 to BUFx12, with leaf
-clusters of up to 30 flops within 40 um and no dummy loads. The bank gates'
+clusters of up to 24 flops within 40 um and no dummy loads. The bank gates'
 nets get no tree: each gate drives its eight flops directly, over about 3 um
 of wire. Their delay is then the gate's own, so the bank flops would be about
 110 ps early on the root's gate tree and 45 ps late on the leaves beside the

@@ -41,6 +41,7 @@ if {[dict size $taps] == 0} {
 }
 
 set moved 0
+set gates_on {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![string match g_bank* [$inst getName]]} continue
   set box [$inst getBBox]
@@ -59,7 +60,17 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $nearest
+  dict incr gates_on [$nearest getName]
   incr moved
+}
+
+# A builder that clusters the pointer flops differently can leave few taps,
+# and one buffer would then carry dozens of gates. Run r21 put 12 to 21 gates
+# on each tap.
+dict for {name count} $gates_on {
+  if {$count > 24} {
+    utl::error FLW 976 "$count bank gates on $name, more than 24"
+  }
 }
 
 # Tree buffers that served only bank gates are left without loads
@@ -79,4 +90,4 @@ while {$again} {
     set again 1
   }
 }
-utl::info FLW 973 "Moved $moved bank gates to [dict size $taps] nets of the ungated tree, removed $removed unloaded tree buffers"
+utl::info FLW 973 "Moved $moved bank gates to [dict size $taps] nets of the ungated tree ([join [lsort -integer [dict values $gates_on]] {, }] gates), removed $removed unloaded tree buffers"

@@ -16,8 +16,8 @@ if {[llength $tree_nets] != 12} {
 }
 
 # BUILDER SETTINGS
-# Leaf buffers serve up to 30 flops within 40 um, and the buffers are sized
-# from BUFx4 to BUFx12 for their loads. The bank gates are balanced by where
+# Leaf buffers serve up to 30 flops within 40 um (the builder keeps 24), and
+# the buffers are sized from BUFx4 to BUFx12 for their loads. The bank gates are balanced by where
 # they hang on the tree (clock_banks.tcl), not by dummy loads.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \

@@ -14,8 +14,16 @@ set_global_routing_layer_adjustment M6 0.15
 # the platform's clock layers (M4 to M6) and, on every clock net above the
 # flops, double width and double spacing. The nets into the flops keep the
 # default rule for pin access.
-create_ndr -name clock_double -spacing 2* -width 2*
+create_ndr -name clock_double -spacing {M4:M6 *2} -width {M4:M6 *2}
 set rule [[ord::get_db_block] findNonDefaultRule clock_double]
+
+# create_ndr only warns (ODB-1009) on a value it cannot read and leaves the
+# layer at its default, so the rule is read back before it is used.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set m5_rule [$rule getLayerRule $m5]
+if {$m5_rule eq "NULL" || [$m5_rule getWidth] != 2 * [$m5 getWidth]} {
+  utl::error FLW 975 "Clock rule clock_double does not double the M5 width"
+}
 set ruled 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
