@@ -135,7 +135,19 @@ Global routing ended with no overflow (M2 45%, M3 49%, M4 36%, M5 28%, M6
 global-route parasitics (``bcast_out[13]``) and hold at +11.7 ps, against the
 flow's margin of 12 ps, after 207 hold endpoints were repaired.
 
-Against the issue's targets, on this run so far:
+The routing rule was not in effect in this flow run. ``create_ndr`` takes a
+multiplier as ``*2`` and only warned (``ODB-1009``) on the ``2*`` that the
+hook gave it, so the 66 ruled nets kept the default width and spacing. With
+the rule written as ``{M4:M6 *2}`` and read back (commit a0b82b2), global
+routing of the same tree in a scratch folder gave::
+
+    M5 63496 of 219272 (28.96%), M6 33764 of 135883 (24.85%), no overflow
+    5_1_grt: slow: insertion 252.7 to 349.6 ps, skew 58.6 ps
+    setup +15.6 ps, hold +12.0 ps after the flow's repair
+
+The detailed route below was started from the global route without the rule.
+
+Against the release's targets, on this run so far:
 
 - tree power: about 53% below r18's settings by our own estimate, which
   meets the 30% target if sign-off's power agrees; sign-off's power was not
@@ -148,8 +160,8 @@ Against the issue's targets, on this run so far:
 Not run or open
 ---------------
 
-- Detailed routing of this tree was started; its figures are in the run
-  table once it ends. Hold, setup and sign-off of the tile on this tree were
+- Detailed routing of this tree was started without the routing rule in
+  effect; detailed routing with the rule was not run. Hold, setup and sign-off of the tile on this tree were
   not run.
 - The 50 ps skew target is missed by 8 ps at build. What limits it is the
   spread between the stage gates' trees and the bank gates' unequal taps, as

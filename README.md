@@ -47,8 +47,9 @@ rule on the clock nets above the flops (run r21, `runs/r21_tile_clock_tree.rst`)
 Built on r18's placement it has 153 leaf and 62 other tree buffers and 4 delay
 buffers, against 335, 460 and 18 with 284 dummy loads, and draws about half the
 clock tree power by our own estimate at TT. Its skew at SS is 58.1 ps after
-the tree and 57.5 ps at global route, against the release's target of 50 ps,
-so that target is missed so far. `make signoff` at the head builds this
+the tree and 58.6 ps at global route with the routing rule in effect (57.5
+ps without it), against the release's target of 50 ps, so that target is
+missed so far. `make signoff` at the head builds this
 tree, which has not been routed to the end or signed off; release 1.0 is
 rebuilt from commit 240f4c8.
 
@@ -115,7 +116,7 @@ Open, listed in `signoff/pending`:
 Open for release 1.1 (issue of the clock tree rework), with the run that
 gave the figure:
 
-- tile clock skew at SS at most 50 ps: 58.1 ps built, 57.5 ps at global
+- tile clock skew at SS at most 50 ps: 58.1 ps built, 58.6 ps at global
   route (r21), limited by the spread between the stage gates' own trees and
   the unequal load of the eight nets that carry the bank gates;
 - tile clock tree cells at least 30% below r18's 5.59 mW: about 53% below by
