@@ -164,7 +164,7 @@ come from a review of the tile's clock tree change in the Clocking section.
        bank flops are still the latest sinks (322.9 to 348.0 ps at SS, pointer
        flops 316.6 to 339.0 ps, stage flops 289.8 to 328.9 ps), because the
        bank gate (47.8 ps with eight flops at SS) is slower than the leaf
-       buffer it stands in for and the taps carry 12 to 21 gates. With the
+       buffer it stands in for and the taps carry 11 to 22 gates. With the
        20 ps that routing added in r18, the routed tile reaches about 78 ps,
        and the top's 93.4 ps of r18 becomes about 104 ps against 100 ps.
      - high

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 }
 
 # A builder that clusters the pointer flops differently can leave few taps,
-# and one buffer would then carry dozens of gates. Run r21 put 12 to 21 gates
+# and one buffer would then carry dozens of gates. Run r21 put 11 to 22 gates
 # on each tap.
 dict for {name count} $gates_on {
   if {$count > 24} {
