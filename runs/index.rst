@@ -231,12 +231,12 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
    * - r21
      - f3a4787
      - vcn_tile
-     - clock tree rebuilt for its loads, global route; detailed route started
-     - +15.1 (global route, after repair)
+     - clock tree rebuilt for its loads, detailed route and final report
+     - +6.2
      - 0
      - -
      - 0
-     - -
+     - 0 (router)
      - -
      - r21_tile_clock_tree.rst
 

@@ -145,24 +145,39 @@ routing of the same tree in a scratch folder gave::
     5_1_grt: slow: insertion 252.7 to 349.6 ps, skew 58.6 ps
     setup +15.6 ps, hold +12.0 ps after the flow's repair
 
-The detailed route below was started from the global route without the rule.
+The detailed route that followed started from the global route without the
+rule. It ended with no violation (192,541 um of wire), and on the routed,
+extracted tile::
+
+    6_final, clk, 4640 clock pins, extracted
+    slow: insertion 248.1 to 345.2 ps, skew 58.9 ps
+    typical: insertion 180.4 to 250.4 ps, skew 43.1 ps
+    fast: insertion 141.6 to 198.0 ps, skew 35.7 ps
+    finish report_worst_slack: worst slack max 6.18
+
+Routing added 0.8 ps to the built skew, against 19.8 ps in r18. Our own
+estimate of the tree's power on the routed, extracted tile is 2.22 mW
+(153 leaf, 62 other and 4 delay buffers; the clock group of OpenSTA's report
+2.44 mW with the gates), against 4.77 mW for r18's settings on placement
+estimates.
 
 Against the release's targets, on this run so far:
 
 - tree power: about 53% below r18's settings by our own estimate, which
   meets the 30% target if sign-off's power agrees; sign-off's power was not
   run on this tree;
-- skew at SS: 58.1 ps built and 57.5 ps at global route, against the target
-  of 50 ps, which is missed;
-- insertion: 251.4 to 348.0 ps at SS, against 246.2 to 335.2 ps for r18's
-  tree built on the same placement.
+- skew at SS: 58.1 ps built, 57.5 ps at global route and 58.9 ps routed
+  (FF 35.7 ps), against the target of 50 ps, which is missed; r18 routed
+  67.4 ps;
+- insertion: 248.1 to 345.2 ps at SS routed, against 231.3 to 338.4 ps in
+  r18.
 
 Not run or open
 ---------------
 
-- Detailed routing of this tree was started without the routing rule in
-  effect; detailed routing with the rule was not run. Hold, setup and sign-off of the tile on this tree were
-  not run.
+- Detailed routing with the routing rule in effect was not run. The hold
+  ECO, sign-off (power, timing, IR) and the views of the tile on this tree
+  were not run to the end in this session.
 - The 50 ps skew target is missed by 8 ps at build. What limits it is the
   spread between the stage gates' trees and the bank gates' unequal taps, as
   above.

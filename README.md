@@ -47,9 +47,10 @@ rule on the clock nets above the flops (run r21, `runs/r21_tile_clock_tree.rst`)
 Built on r18's placement it has 153 leaf and 62 other tree buffers and 4 delay
 buffers, against 335, 460 and 18 with 284 dummy loads, and draws about half the
 clock tree power by our own estimate at TT. Its skew at SS is 58.1 ps after
-the tree and 58.6 ps at global route with the routing rule in effect (57.5
-ps without it), against the release's target of 50 ps, so that target is
-missed so far. `make signoff` at the head builds this
+the tree, 58.6 ps at global route with the routing rule in effect, and 58.9
+ps routed and extracted (r18 67.4 ps), with insertion 248.1 to 345.2 ps and
+setup +6.2 ps in the flow's final report, against the release's target of 50
+ps, so that target is missed so far. `make signoff` at the head builds this
 tree, which has not been routed to the end or signed off; release 1.0 is
 rebuilt from commit 240f4c8.
 
@@ -116,11 +117,12 @@ Open, listed in `signoff/pending`:
 Open for release 1.1 (issue of the clock tree rework), with the run that
 gave the figure:
 
-- tile clock skew at SS at most 50 ps: 58.1 ps built, 58.6 ps at global
-  route (r21), limited by the spread between the stage gates' own trees and
+- tile clock skew at SS at most 50 ps: 58.9 ps routed (r21, routed without
+  the routing rule in effect), limited by the spread between the stage gates' own trees and
   the unequal load of the eight nets that carry the bank gates;
-- tile clock tree cells at least 30% below r18's 5.59 mW: about 53% below by
-  our own estimate at TT (r21); sign-off's power on the new tree was not run;
+- tile clock tree cells at least 30% below r18's 5.59 mW: 2.22 mW on the
+  routed tile against 4.77 mW for r18's tree, by our own estimate at TT
+  (r21); sign-off's power on the power virus was not run on the new tree;
 - the top trunk under a routing rule, with the nine sinks within 10 ps before
   any ECO and the top's skew at most 75 ps: not yet run to routing;
 - the block's power-virus power at least 4% below 255.86 mW, the steady-window
