@@ -155,7 +155,13 @@ extracted tile::
     fast: insertion 141.6 to 198.0 ps, skew 35.7 ps
     finish report_worst_slack: worst slack max 6.18
 
-Routing added 0.8 ps to the built skew, against 19.8 ps in r18. Our own
+The hold ECO then swapped four leaf buffers to their SLVT twins::
+
+    [INFO FLW-0990] Before: setup 6.2 ps at SS, hold 3.9 ps at FF
+    [INFO FLW-0994] After 4 swaps: setup 6.2 ps at SS, hold 6.1 ps at FF
+
+and left the skew at 58.9 ps at SS and 34.9 ps at FF (r18: setup +6.9 ps,
+hold +6.1 ps, two swaps). Routing added 0.8 ps to the built skew, against 19.8 ps in r18. Our own
 estimate of the tree's power on the routed, extracted tile is 2.22 mW
 (153 leaf, 62 other and 4 delay buffers; the clock group of OpenSTA's report
 2.44 mW with the gates), against 4.77 mW for r18's settings on placement
@@ -175,9 +181,8 @@ Against the release's targets, on this run so far:
 Not run or open
 ---------------
 
-- Detailed routing with the routing rule in effect was not run. The hold
-  ECO, sign-off (power, timing, IR) and the views of the tile on this tree
-  were not run to the end in this session.
+- Detailed routing with the routing rule in effect was not run. Sign-off
+  timing, the views and the top on this tile were not run.
 - The 50 ps skew target is missed by 8 ps at build. What limits it is the
   spread between the stage gates' trees and the bank gates' unequal taps, as
   above.
