@@ -167,11 +167,50 @@ estimate of the tree's power on the routed, extracted tile is 2.22 mW
 2.44 mW with the gates), against 4.77 mW for r18's settings on placement
 estimates.
 
+Sign-off's power check then ran alone on the tile after the ECO
+(``signoff run signoff/vcn_tile.toml --only power,ir`` with its own
+``--out``). By instance name in its ``power/instances.tsv`` (power virus,
+TT), against r18's table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - r18
+     - r21
+   * - clock leaf buffers (``clkbuf_leaf*``)
+     - 335, 3.80 mW
+     - 153, 1.96 mW
+   * - other tree buffers (``clkbuf*``)
+     - 459, 1.39 mW
+     - 62, 0.75 mW
+   * - dummy loads (``clkload*``)
+     - 284, 0.23 mW
+     - 0
+   * - delay buffers (``delaybuf*``)
+     - 18, 0.16 mW
+     - 4, 0.03 mW
+   * - clock tree cells together
+     - 1,097, 5.59 mW
+     - 219, 2.73 mW (51% less)
+   * - scan flops (SDFHx1)
+     - 4,640, 9.93 mW
+     - 4,640, 9.91 mW
+   * - hold buffers
+     - 2,982, 0.86 mW
+     - 2,820, 0.85 mW
+   * - clock gates (ICGx1)
+     - 139
+     - 139, 0.18 mW
+   * - tile, every cell
+     - 28.87 mW
+     - 26.03 mW
+
 Against the release's targets, on this run so far:
 
-- tree power: about 53% below r18's settings by our own estimate, which
-  meets the 30% target if sign-off's power agrees; sign-off's power was not
-  run on this tree;
+- tree power: 2.73 mW against 5.59 mW in sign-off's power, 51% less, which
+  meets the 30% target; the tile's power-virus power is 26.03 mW against
+  28.87 mW;
 - skew at SS: 58.1 ps built, 57.5 ps at global route and 58.9 ps routed
   (FF 35.7 ps), against the target of 50 ps, which is missed; r18 routed
   67.4 ps;

@@ -45,8 +45,9 @@ hang one level above the leaves of the ungated tree, BUFx4 to BUFx12 sized
 for their loads, no dummy loads, and a double-width, double-spacing routing
 rule on the clock nets above the flops (run r21, `runs/r21_tile_clock_tree.rst`).
 Built on r18's placement it has 153 leaf and 62 other tree buffers and 4 delay
-buffers, against 335, 460 and 18 with 284 dummy loads, and draws about half the
-clock tree power by our own estimate at TT. Its skew at SS is 58.1 ps after
+buffers, against 335, 460 and 18 with 284 dummy loads, and its clock tree cells draw 2.73 mW
+against 5.59 mW in sign-off's power on the power virus (tile 26.03 mW against
+28.87 mW). Its skew at SS is 58.1 ps after
 the tree, 58.6 ps at global route with the routing rule in effect, and 58.9
 ps routed and extracted (r18 67.4 ps), with insertion 248.1 to 345.2 ps and
 setup +6.2 ps in the flow's final report, against the release's target of 50
@@ -120,9 +121,10 @@ gave the figure:
 - tile clock skew at SS at most 50 ps: 58.9 ps routed (r21, routed without
   the routing rule in effect), limited by the spread between the stage gates' own trees and
   the unequal load of the eight nets that carry the bank gates;
-- tile clock tree cells at least 30% below r18's 5.59 mW: 2.22 mW on the
-  routed tile against 4.77 mW for r18's tree, by our own estimate at TT
-  (r21); sign-off's power on the power virus was not run on the new tree;
+- tile clock tree cells at least 30% below r18's 5.59 mW: 2.73 mW (51%
+  less) in sign-off's power on the routed tile after its hold ECO, and the
+  tile's power-virus power 26.03 mW against 28.87 mW (r21); this is met for
+  the tile but not yet in a release run;
 - the top trunk under a routing rule, with the nine sinks within 10 ps before
   any ECO and the top's skew at most 75 ps: not yet run to routing;
 - the block's power-virus power at least 4% below 255.86 mW, the steady-window
