@@ -206,6 +206,10 @@ TT), against r18's table:
      - 28.87 mW
      - 26.03 mW
 
+The same run read ``clock_power_mw`` 2.91 mW (r18 5.71 mW) and
+``power_mw`` 26.03 mW, and the tile's static drop at that power 0.293%
+(2.05 mV) against 0.5%, 0.009 points above r18's 0.284%. Both checks passed.
+
 Against the release's targets, on this run so far:
 
 - tree power: 2.73 mW against 5.59 mW in sign-off's power, 51% less, which

@@ -47,7 +47,8 @@ rule on the clock nets above the flops (run r21, `runs/r21_tile_clock_tree.rst`)
 Built on r18's placement it has 153 leaf and 62 other tree buffers and 4 delay
 buffers, against 335, 460 and 18 with 284 dummy loads, and its clock tree cells draw 2.73 mW
 against 5.59 mW in sign-off's power on the power virus (tile 26.03 mW against
-28.87 mW). Its skew at SS is 58.1 ps after
+28.87 mW, `clock_power_mw` 2.91 mW against 5.71 mW, static drop 0.293%
+against 0.284%). Its skew at SS is 58.1 ps after
 the tree, 58.6 ps at global route with the routing rule in effect, and 58.9
 ps routed and extracted (r18 67.4 ps), with insertion 248.1 to 345.2 ps and
 setup +6.2 ps in the flow's final report, against the release's target of 50
