@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD := $(REPO_DIR)/build/flow/vcn
+TOP_BUILD ?= $(REPO_DIR)/build/flow/vcn
 
 # Six threads for every top run, whatever the caller passes.
 override NUM_CORES := 6
@@ -95,6 +95,30 @@ top-clock-report:
 top-clock-bad-input:
 	! $(MAKE) top-clock-report CLOCK_LIMITS=clk:100 CLOCK_TAG=_bad
 	grep -q '^FAILED.*insertion' $(TOP_BUILD)/reports/clock_tree_$(CLOCK_STAGE)_clk_bad.txt
+
+# CLOCK TRUNK
+# The nine sinks' arrivals at SS and FF against their limit, and the trunk's
+# wires by layer, from a stage's SPEF (TRUNK_SPEF names another) or else its
+# global routes.
+TRUNK_STAGE ?= 6_final
+TRUNK_SPREAD_LIMIT ?= 10
+TRUNK_RESULT ?= $(TOP_BUILD)/reports/trunk_$(TRUNK_STAGE).txt
+
+.PHONY: top-trunk-report top-trunk-bad-input
+top-trunk-report:
+	rm -f $(TRUNK_RESULT)
+	$(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/top/trunk_report.tcl RUN_LOG_NAME_STEM=trunk_$(TRUNK_STAGE) \
+	  TRUNK_STAGE=$(TRUNK_STAGE) TRUNK_SPREAD_LIMIT=$(TRUNK_SPREAD_LIMIT) TRUNK_RESULT=$(TRUNK_RESULT)
+	cat $(TRUNK_RESULT)
+	grep -q '^PASSED' $(TRUNK_RESULT)
+
+# The report must fail on a limit below the measured spread and on a stage
+# that has no database.
+top-trunk-bad-input:
+	! $(MAKE) top-trunk-report TRUNK_SPREAD_LIMIT=0 TRUNK_RESULT=$(TOP_BUILD)/reports/trunk_bad_limit.txt
+	grep -q '^FAILED.*apart' $(TOP_BUILD)/reports/trunk_bad_limit.txt
+	! $(MAKE) top-trunk-report TRUNK_STAGE=4_missing TRUNK_RESULT=$(TOP_BUILD)/reports/trunk_missing.txt
+	grep -q '^FAILED.*cannot read' $(TOP_BUILD)/reports/trunk_missing.txt
 
 top-report:
 	$(TOP_MAKE) run RUN_SCRIPT=$(REPO_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=top_report

@@ -1,6 +1,7 @@
 # CLOCK ARRIVALS
-# Shared by the tap delays after the tree (clock_balance.tcl) and the trunk ECO
-# on the routed top (eco_trunk.tcl). Times are in ps, by corner.
+# Shared by the tap delays after the tree (clock_balance.tcl), the trunk ECO
+# on the routed top (eco_trunk.tcl) and the trunk report. Times are in ps, by
+# corner.
 source [file join [file dirname [file normalize [info script]]] .. .. scripts clock_tree_paths.tcl]
 
 # The tile's insertion at each corner, midway between its shortest and
@@ -56,4 +57,30 @@ proc tile_register_arrival {insertion} {
     dict set target $corner [expr {$arrival + [dict get $insertion $corner]}]
   }
   return $target
+}
+
+# The trunk's nine sinks by corner: each tile's clk pin, and the spine's
+# registers less the tile's insertion
+proc sink_arrivals {insertion spine_pins} {
+  set arrivals {}
+  foreach pin [get_pins u_tile*/clk] {
+    dict set arrivals [lindex [split [get_full_name $pin] /] 0] [mean_arrival [list $pin] clk]
+  }
+  dict for {corner time} [mean_arrival $spine_pins clk] {
+    dict set arrivals spine $corner [expr {$time - [dict get $insertion $corner]}]
+  }
+  return $arrivals
+}
+
+proc sink_spread {arrivals corner} {
+  set times [lmap {sink arrival} $arrivals {dict get $arrival $corner}]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc sink_line {arrivals corner} {
+  set line {}
+  dict for {sink arrival} $arrivals {
+    lappend line "$sink [format %.1f [dict get $arrival $corner]]"
+  }
+  return "clk sinks at $corner (ps): [join $line {, }]; spread [format %.1f [sink_spread $arrivals $corner]]"
 }

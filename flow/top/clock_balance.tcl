@@ -51,42 +51,49 @@ proc delay_root {net_name index master} {
   return ${net_name}_delayed$index
 }
 
-# The buffers slow down more from the fast corner to the slow one than the
-# trunk's wires and the tile's tree, so one corner cannot be met exactly. The
-# delay stops once the two corners' shortfalls average under 10 ps.
-proc shortfall {pins clock} {
+# The delay buffers and the paths that they are matched to scale differently
+# from SS to FF, so the two corners are met together only roughly. Buffers go
+# in while the next one, at the last step measured at each corner, brings the
+# worse corner nearer its target.
+proc shortfalls {pins clock} {
   set arrival [mean_arrival $pins $clock]
-  set sum 0.0
-  dict for {corner time} $::target {
-    set sum [expr {$sum + $time - [dict get $arrival $corner]}]
-  }
-  return [expr {$sum / [dict size $::target]}]
+  return [dict map {corner time} $::target {expr {$time - [dict get $arrival $corner]}}]
 }
 
-# The first buffer's effect sets how many more go in at once, half of what it
-# suggests and at most eight, since the first one also drives the longest
-# wire. The timing is then updated for each further buffer that is still
-# needed.
+proc worst_miss {short step count} {
+  set miss 0.0
+  dict for {corner value} $short {
+    set miss [expr {max($miss, abs($value - $count * [dict get $step $corner]))}]
+  }
+  return $miss
+}
+
+# The first buffer goes in alone, since it also drives the longest wire. Its
+# step then sets how many more go in at once, at most eight, and each batch
+# measures the step again.
 foreach {root clock pins} [list clk_spine_out clk $spine_pins axi_clk axi_clk $axi_pins] {
   set index 0
   set net $root
-  set late [shortfall $pins $clock]
-  while {$late > 10} {
-    if {$index >= 32} {
-      utl::error FLW 988 "$root is still [format %.1f $late] ps early after $index delay buffers"
-    }
-    set count 1
-    if {$index == 1} {
-      set count [expr {min(8, max(1, int(0.5 * ($late - 10) / max(5.0, $step))))}]
+  set short [shortfalls $pins $clock]
+  set count [expr {[tcl::mathop::+ {*}[dict values $short]] / [dict size $short] > 10 ? 1 : 0}]
+  while {$count > 0} {
+    if {$index + $count > 32} {
+      utl::error FLW 988 "$root is still [format %.1f [dict get $short slow]] ps early at SS after $index delay buffers"
     }
     for {set added 0} {$added < $count} {incr added} {
       set net [delay_root $net $index BUFx12_ASAP7_75t_L]
       incr index
     }
     estimate_parasitics -placement
-    set step [expr {$late - [shortfall $pins $clock]}]
-    set late [expr {$late - $step}]
-    set step [expr {$step / $count}]
+    set after [shortfalls $pins $clock]
+    set step [dict map {corner value} $short {expr {($value - [dict get $after $corner]) / $count}}]
+    set short $after
+    set count 0
+    for {set more 1} {$more <= 8} {incr more} {
+      if {[worst_miss $short $step $more] < [worst_miss $short $step $count]} {
+        set count $more
+      }
+    }
   }
   set arrival [mean_arrival $pins $clock]
   utl::info FLW 989 "$root: $index delay buffers, registers at [format {%.1f ps slow, %.1f ps fast} [dict get $arrival slow] [dict get $arrival fast]]"

@@ -1,20 +1,12 @@
 # CLOCK TRUNK
 # A balanced tree of BUFx12 in the north strip takes clk from its pin to the
-# eight tiles' clk pins: a root at the die's centre, one buffer halfway to
-# each side, one at the middle of each side's four pins, and one between each
-# pair of pins. The row is symmetric about the centre, so every tile pin is
-# reached over the same buffers and the same wire. The spine's registers hang
-# on a tap of their own beside the innermost west tile pin, on the west
-# side's net, so that the spine sees most of the trunk that the tiles see at
-# every corner. The builder makes the spine's tree, and the tap is delayed
-# after it to meet the tiles' registers (clock_balance.tcl). Run r13 had the
-# tap on the innermost west pair's net, which made that pair the latest, and
-# the routed trunk is evened out by Vt swaps that must be free to move each
-# pair on its own (eco_trunk.tcl). A tap on the root's net needed twelve
-# delay buffers, which left the spine 22 ps late at SS and 8 ps early at FF.
+# eight tiles' clk pins and to a tap for the spine's registers. Its nets are
+# routed on M6 under a rule of their own (pre_global_route.tcl), the builder
+# makes the spine's tree below the tap, and the tap is delayed after it to
+# meet the tiles' registers (clock_balance.tcl).
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
-global trunk_block trunk_master trunk_site trunk_y row_taps
+global trunk_block trunk_master trunk_site trunk_y places
 set trunk_block [ord::get_db_block]
 set block $trunk_block
 set micron [$block getDbUnitsPerMicron]
@@ -46,49 +38,24 @@ if {[llength $tile_pins] != 8} {
 }
 set tile_pins [lsort -integer -index 1 $tile_pins]
 
-# The trunk's buffers stand in the second full-width row of the clock strip,
-# above the tiles' row halo, fixed, because the tree builder moved the spine's
-# tap to the middle of its registers otherwise. Placed two rows above the
-# tiles, inside the halo, where rows exist only over the spine, ten of them had
-# no rails and the final report's grid check failed.
-set west [lindex $tile_pins 0 1]
-set east [lindex $tile_pins end 1]
-set strip_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $tile_top && [$box xMin] <= $west && [$box xMax] >= $east} {
-    lappend strip_rows [$box yMin]
+proc mean_x {pins} {
+  set sum 0
+  foreach pin $pins {
+    incr sum [lindex $pin 1]
   }
-}
-if {[llength $strip_rows] < 2} {
-  utl::error FLW 979 "No full-width rows above the tiles for the clock trunk"
-}
-set trunk_y [lindex [lsort -integer -unique $strip_rows] 1]
-set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-
-# A buffer that would cover a tap cell of its row moves east past the tap.
-set row_taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match TAP* [$inst getName]]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] == $trunk_y} {
-    lappend row_taps [list [$box xMin] [$box xMax]]
-  }
+  return [expr {$sum / [llength $pins]}]
 }
 
-proc trunk_buffer {name x} {
-  global trunk_block trunk_master trunk_site trunk_y row_taps
+proc trunk_left {x} {
+  global trunk_master trunk_site
+  set x [expr {$x - [$trunk_master getWidth] / 2}]
+  return [expr {$x - $x % $trunk_site}]
+}
+
+proc trunk_buffer {name} {
+  global trunk_block trunk_master trunk_y places
   set inst [odb::dbInst_create $trunk_block $trunk_master $name]
-  set width [$trunk_master getWidth]
-  set x [expr {$x - $width / 2}]
-  set x [expr {$x - $x % $trunk_site}]
-  foreach tap [lsort -integer -index 0 $row_taps] {
-    lassign $tap tap_x1 tap_x2
-    if {$x < $tap_x2 && $x + $width > $tap_x1} {
-      set x [expr {$tap_x2 + ($trunk_site - $tap_x2 % $trunk_site) % $trunk_site}]
-    }
-  }
-  $inst setLocation $x $trunk_y
+  $inst setLocation [trunk_left [dict get $places $name]] $trunk_y
   $inst setPlacementStatus FIRM
   return $inst
 }
@@ -109,16 +76,77 @@ proc trunk_net {name driver loads} {
   return $net
 }
 
-proc mean_x {pins} {
-  set sum 0
-  foreach pin $pins {
-    incr sum [lindex $pin 1]
+# PLACES
+# Every buffer stands at the middle of what it drives: the root at the die's
+# centre, a half buffer midway to each side, a side buffer at the mean of the
+# side's four pins and a pair buffer between the two pins of each pair. The
+# mirrored tiles' pins lie within 18 nm of the mirror image of the others'
+# about the centre, so every pin is reached over the same buffers and the same
+# length of wire.
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set sides [dict create west [lrange $tile_pins 0 3] east [lrange $tile_pins 4 7]]
+set places [dict create clk_trunk_root $centre]
+set pair_index 0
+dict for {side pins} $sides {
+  set side_x [mean_x $pins]
+  dict set places clk_trunk_${side}_half [expr {($centre + $side_x) / 2}]
+  dict set places clk_trunk_$side $side_x
+  foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+    dict set places clk_trunk_pair$pair_index [mean_x $pair]
+    incr pair_index
   }
-  return [expr {$sum / [llength $pins]}]
+}
+
+# The spine's tap abuts the root on its output side, so its input loads the
+# root net at the driver and delays both sides alike. Its tree and delay
+# buffers then stand in for the tiles' half, side and pair buffers and their
+# own trees, all of them cells, which track each other from SS to FF now that
+# the trunk's wide wires add little delay. Runs r13 to r18, on narrow wires,
+# kept the tap on the west side's net for that reason.
+set width [$trunk_master getWidth]
+dict set places clk_spine_tap [expr {$centre + $width}]
+
+# ROW
+# The lowest full-width row of the strip in which no buffer covers a tap cell.
+# A buffer moved off a tap would put its side out of step with the other.
+set west [lindex $tile_pins 0 1]
+set east [lindex $tile_pins end 1]
+set strip_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $tile_top && [$box xMin] <= $west && [$box xMax] >= $east} {
+    lappend strip_rows [$box yMin]
+  }
+}
+set row_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match TAP* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend row_taps [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set trunk_y ""
+foreach y [lsort -integer -unique $strip_rows] {
+  set covered 0
+  set taps [expr {[dict exists $row_taps $y] ? [dict get $row_taps $y] : {}}]
+  dict for {name x} $places {
+    set left [trunk_left $x]
+    foreach tap $taps {
+      if {$left < [lindex $tap 1] && $left + $width > [lindex $tap 0]} {
+        incr covered
+      }
+    }
+  }
+  if {!$covered} {
+    set trunk_y $y
+    break
+  }
+}
+if {$trunk_y eq ""} {
+  utl::error FLW 979 "No full-width row above the tiles holds the clock trunk clear of tap cells"
 }
 
 # ROOT
-set root [trunk_buffer clk_trunk_root $centre]
+set root [trunk_buffer clk_trunk_root]
 foreach load $spine_loads {
   $load disconnect
 }
@@ -127,31 +155,27 @@ foreach load $spine_loads {
 # SIDES, from the root out
 set side_inputs {}
 set pair_index 0
-set tap [trunk_buffer clk_spine_tap [lindex $tile_pins 3 1]]
-foreach side {west east} pins [list [lrange $tile_pins 0 3] [lrange $tile_pins 4 7]] {
-  set side_x [mean_x $pins]
-  set half [trunk_buffer clk_trunk_${side}_half [expr {($centre + $side_x) / 2}]]
-  set middle [trunk_buffer clk_trunk_${side} $side_x]
+dict for {side pins} $sides {
+  set half [trunk_buffer clk_trunk_${side}_half]
+  set middle [trunk_buffer clk_trunk_$side]
   lappend side_inputs [$half findITerm A]
   trunk_net clk_trunk_${side}_half $half [list [$middle findITerm A]]
   set pair_inputs {}
   foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
-    set buffer [trunk_buffer clk_trunk_pair$pair_index [mean_x $pair]]
+    set buffer [trunk_buffer clk_trunk_pair$pair_index]
     lappend pair_inputs [$buffer findITerm A]
-    set loads [lmap pin $pair {lindex $pin 0}]
-    trunk_net clk_trunk_pair$pair_index $buffer $loads
+    trunk_net clk_trunk_pair$pair_index $buffer [lmap pin $pair {lindex $pin 0}]
     incr pair_index
-  }
-  if {$side eq "west"} {
-    lappend pair_inputs [$tap findITerm A]
   }
   trunk_net clk_trunk_$side $middle $pair_inputs
 }
 
 # ROOT NET AND SPINE TAP
-trunk_net clk_trunk $root $side_inputs
+set tap [trunk_buffer clk_spine_tap]
+trunk_net clk_trunk $root [linsert $side_inputs end [$tap findITerm A]]
 trunk_net clk_spine $tap $spine_loads
-utl::info FLW 982 "Clock trunk to [llength $tile_pins] tile pins, [llength $spine_loads] spine loads on clk_spine"
+utl::info FLW 982 [format "Clock trunk to %d tile pins in the row at y %.3f um, %d spine loads on clk_spine" \
+  [llength $tile_pins] [expr {$trunk_y / double($micron)}] [llength $spine_loads]]
 
 # The builder makes trees for the spine's tap and for axi_clk only, and leaves
 # the trunk as it stands.

@@ -83,9 +83,10 @@ export CAP_MARGIN = 15
 
 # ROUTING
 # Signals on M1 to M7, with M7 the only layer over the tiles. M8 and M9 carry
-# power only.
+# power only. The clock trunk gets its rule and layers around global routing.
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl

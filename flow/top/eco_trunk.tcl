@@ -1,13 +1,11 @@
 # TRUNK ECO ON THE ROUTED TOP
-# The tree's balance rests on placement estimates, but the routed trunk in run
-# r13 brought the tile pins 23 ps apart at SS, and its west side 10 ps late.
-# Here the spine counts as a ninth sink, at its registers' mean arrival less
-# the tile's own insertion. The buffers between the sinks and the root are
-# swapped to their SLVT twins while that brings the nine nearer their mean,
-# at SS and FF. The delay buffers of axi_clk follow, until its
-# registers meet the tiles' mean again. A twin has the same footprint and
-# pins, so no cell moves and no wire changes, and the final report and GDS
-# are simply written again.
+# A trim of what the routed, extracted top leaves. The spine counts as a ninth
+# sink, at its registers' mean arrival less the tile's own insertion, and the
+# buffers between the sinks and the root are swapped to their SLVT twins while
+# that brings the nine nearer their mean at SS and FF. The delay buffers of
+# axi_clk follow, until its registers meet the tiles' mean again. A twin has
+# the same footprint and pins, so no cell moves and no wire changes, and the
+# final report and GDS are simply written again. Every swap is logged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill_routed.odb 6_1_fill.sdc
 foreach corner {slow fast} {
@@ -27,28 +25,10 @@ proc slack_ps {scene side} {
 set ::insertion [tile_insertion]
 set ::spine_pins [dict get [spine_clock_pins] clk]
 
-# Arrivals of the nine sinks by corner: each tile's clk pin, and the spine
-proc sink_arrivals {} {
-  global insertion spine_pins
-  set arrivals {}
-  foreach pin [get_pins u_tile*/clk] {
-    dict set arrivals [lindex [split [get_full_name $pin] /] 0] [mean_arrival [list $pin] clk]
-  }
-  dict for {corner time} [mean_arrival $spine_pins clk] {
-    dict set arrivals spine $corner [expr {$time - [dict get $insertion $corner]}]
-  }
-  return $arrivals
-}
-
-proc spread {corner arrivals} {
-  set times [lmap {sink arrival} $arrivals {dict get $arrival $corner}]
-  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-}
-
 # Root mean square of the sinks' distance from their mean, summed over SS
 # and FF
 proc deviation {} {
-  set arrivals [sink_arrivals]
+  set arrivals [sink_arrivals $::insertion $::spine_pins]
   set total 0.0
   foreach corner {slow fast} {
     set times [lmap {sink arrival} $arrivals {dict get $arrival $corner}]
@@ -60,13 +40,9 @@ proc deviation {} {
 }
 
 proc report_sinks {label} {
-  set arrivals [sink_arrivals]
+  set arrivals [sink_arrivals $::insertion $::spine_pins]
   foreach corner {slow fast} {
-    set line {}
-    dict for {sink arrival} $arrivals {
-      lappend line "$sink [format %.1f [dict get $arrival $corner]]"
-    }
-    utl::info FLW 970 "$label, clk sinks at $corner (ps): [join $line {, }]; spread [format %.1f [spread $corner $arrivals]]"
+    utl::info FLW 970 "$label, [sink_line $arrivals $corner]"
   }
 }
 
@@ -130,7 +106,7 @@ set swapped {}
 # the spread of the nine: that stopped with u_tile4 and u_tile5 15 ps after
 # the spine and their lane operand outputs 2.2 ps short of setup at SS.
 set candidates {}
-foreach sink [dict keys [sink_arrivals]] {
+foreach sink [dict keys [sink_arrivals $::insertion $::spine_pins]] {
   foreach inst [sink_path $sink] {
     if {$inst ni $candidates} {
       lappend candidates $inst
@@ -192,6 +168,7 @@ foreach name [lsort -dictionary $delays] {
     break
   }
   lappend swapped [list $inst $master]
+  utl::info FLW 978 [format "%s to SLVT: axi_clk registers %.1f to %.1f ps from the tiles' mean" $name $late $trial]
   set late $trial
 }
 set arrival [mean_arrival $axi_pins axi_clk]
