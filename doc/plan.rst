@@ -315,33 +315,46 @@ every tile on its north edge. Each tile builds its own tree from that pin.
 Clock gates are ICG cells behind one wrapper, with their test enable on
 ``scan_en``.
 
-The trunk is a balanced tree of BUFx12 fixed in the clock strip: a root at the
-die's centre, one buffer halfway to each side, one at the middle of each side's
-four tile pins and one between each pair of pins. The row is symmetric about
-the centre, so every tile pin is reached over the same buffers and the same
-length of wire. The spine's registers hang on a tap beside ``u_tile0``'s pin,
-on the west side's net, so the spine's tree starts after the same root, half
-and side buffers as the western tiles'. Three BUFx12 at the tap then meet the
-tiles' registers within 1 ps at both corners (504.2 and 320.8 ps against 503.4
-and 319.9 ps after the tree, trial on the r09 views). A tap taken at the root
-and delayed by buffers meets one corner only, because buffers speed up more
-than the trunk's wires from SS to FF: twelve of them left the spine 22 ps late
-at SS and 8 ps early at FF. Until run r13 the tap hung on the innermost west
-pair's net, whose two tiles it made the latest. The spine's tree and
-``axi_clk``'s tree are built by the tree builder, and ``axi_clk`` is delayed
-at its root by BUFx12 until its registers' mean arrival is within about 10 ps
-of the tiles', averaged over the slow and fast corners.
+The trunk is a balanced tree of BUFx12 fixed in one row of the clock strip: a
+root at the die's centre, a half buffer midway to each side, a side buffer at
+the mean of each side's four tile pins and a pair buffer between the two pins
+of each pair. The mirrored tiles' ``clk`` pins lie within 18 nm of the mirror
+image of the others' about the centre, so every pin is reached over the same
+three buffers after the root and about 314 um of wire. The row is the lowest
+full-width row of the strip in which no trunk buffer covers a tap cell, so no
+buffer is pushed off its place. The spine's registers hang on a tap that abuts
+the root on its output side. Its input loads the root net at the driver, which
+delays both sides alike. The spine's tree and ``axi_clk``'s tree are built by
+the tree builder, and each is delayed at its root by BUFx12 as long as one
+more buffer brings the worse of the slow and fast corners nearer the mean
+arrival at the tiles' registers.
 
-The tree is balanced on placement estimates. Routed, the trunk of r13 reached
-the tile pins 22.9 ps apart at SS and 18.2 ps at FF: its nets run on M2 to M4
-(2 to 3.7 kOhm each), the west half's wire came out 10% longer than the east
-half's, and the inner pairs' branches 8 ps slower than the outer ones. The
-routed top therefore gets a trunk ECO. The spine counts as a ninth sink, at
-its registers' mean arrival less the tile's insertion, and the buffers between
-the latest sink and the root are swapped to their SLVT twins while that
-narrows the spread of the nine, summed over SS and FF. The twins have the same
-footprint and pins, so no wire changes. On a copy of r13, three swaps took the
-tile pins from 22.9 to 4.4 ps apart at SS.
+The trunk's nine nets are routed along the strip on M6 under a non-default
+rule, 0.160 um wide and 0.096 um apart, with M5 and M7 for the drops to their
+pins. The width is five times a signal wire's, because the kit's width table
+allows nothing between 0.032 and 0.160 um on M6 and M7 and the deck rejects
+even multiples of the minimum width. Global routing holds the five nets that
+drive buffers to the clock layer range M5 to M7. It takes the four pair nets,
+whose loads are the tiles' clock pins, for leaf nets and routes them with the
+signals, so after global routing they are made again and routed alone on M5
+to M7. The strip's one M6 strap pair (y 114.85 to 115.52 um) stays clear of
+the trunk. At the rule's width a pin's 314 um of wire comes to about 0.75
+kOhm, against 3.7 kOhm at the default width and 2 to 3.7 kOhm a net on M2 to
+M4 up to run r18, so the trunk's delay is mostly its buffers. The tiles' path
+and the spine's tree and delay buffers are then all cells and scale alike from
+SS to FF, which lets the tap sit at the root. Up to run r18, on narrow wires,
+the tap had to share the west side's net and wire instead, and a tap at the
+root left the spine 22 ps late at SS and 8 ps early at FF.
+
+The delays at the spine's root are set on placement estimates, which take
+every clock wire as M5 of the default width. The trunk on wide M6 is faster
+than that, so after routing the spine comes out late against the tile pins,
+whose own spread the rule keeps small. The routed top gets a trunk ECO as a
+trim. The spine counts as a ninth sink, at its registers' mean arrival less
+the tile's insertion, and buffers between the sinks and the root are swapped
+to their SLVT twins while that brings the nine nearer their mean, summed over
+SS and FF. The twins have the same footprint and pins, so no wire changes, and
+the ECO's log names every swap.
 
 The port budgets count from the mean clock arrival at the level's registers.
 Sign-off takes that mean over the registers it sees, which at the top are the
