@@ -6,7 +6,7 @@
 # meet the tiles' registers (clock_balance.tcl).
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
-global trunk_block trunk_master trunk_site trunk_y places
+global trunk_block trunk_master trunk_site trunk_y trunk_orient places
 set trunk_block [ord::get_db_block]
 set block $trunk_block
 set micron [$block getDbUnitsPerMicron]
@@ -53,8 +53,9 @@ proc trunk_left {x} {
 }
 
 proc trunk_buffer {name} {
-  global trunk_block trunk_master trunk_y places
+  global trunk_block trunk_master trunk_y trunk_orient places
   set inst [odb::dbInst_create $trunk_block $trunk_master $name]
+  $inst setOrient $trunk_orient
   $inst setLocation [trunk_left [dict get $places $name]] $trunk_y
   $inst setPlacementStatus FIRM
   return $inst
@@ -108,7 +109,9 @@ dict set places clk_spine_tap [expr {$centre + $width}]
 
 # ROW
 # The lowest full-width row of the strip in which no buffer covers a tap cell.
-# A buffer moved off a tap would put its side out of step with the other.
+# A buffer moved off a tap would put its side out of step with the other. The
+# buffers take the row's orientation, since every other row is flipped and a
+# buffer in R0 there has its supply pins on the wrong rails.
 set west [lindex $tile_pins 0 1]
 set east [lindex $tile_pins end 1]
 set strip_rows {}
@@ -116,6 +119,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $tile_top && [$box xMin] <= $west && [$box xMax] >= $east} {
     lappend strip_rows [$box yMin]
+    set row_orient([$box yMin]) [$row getOrient]
   }
 }
 set row_taps {}
@@ -144,6 +148,7 @@ foreach y [lsort -integer -unique $strip_rows] {
 if {$trunk_y eq ""} {
   utl::error FLW 979 "No full-width row above the tiles holds the clock trunk clear of tap cells"
 }
+set trunk_orient $row_orient($trunk_y)
 
 # ROOT
 set root [trunk_buffer clk_trunk_root]
