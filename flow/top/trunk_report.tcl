@@ -61,7 +61,7 @@ if {[dict size $arrivals] != 9} {
 }
 
 # WIRES BY LAYER
-# Detailed wires where the net has them, otherwise its global route
+# Detailed wires once the block has them, otherwise the global routes
 set block [ord::get_db_block]
 set detailed [grt::have_detailed_route $block]
 set names {}
