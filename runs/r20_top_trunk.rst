@@ -73,7 +73,7 @@ positive when late:
    * - spine tap on
      - delay buffers
      - tile pins at SS / FF
-     - spine against the tile pins, SS / FF
+     - spine against the farthest tile pin, SS / FF
    * - the west side buffer's net
      - 0
      - 240.3 to 242.5 / 151.3 to 153.0 ps
