@@ -168,7 +168,11 @@ The trunk report on ``6_final`` (``reports/trunk_6_final.txt``)::
      - M6 81.74 to 82.03, M5 2.93 to 3.27, M2 to M4 0.89 to 1.06
 
 The router kept every trunk net on M6 but one: the east half net has 24.1 um
-on M4 in place of M6, where global routing had all of it on M6. The east side's four
+on M4 in place of M6, where global routing had all of it on M6. The M4 lies
+in short pieces (0.1 to 4 um, y 113.48 to 113.72 um) between x 482 and
+565 um, where the net runs beside the east side net and the pair net of
+``u_tile4`` and ``u_tile5``. The west half net's mirror image of that stretch
+stayed on M6. The east side's four
 pins are the later ones, by 4.5 to 6.2 ps at SS and 4.2 to 5.6 ps at FF, so
 the eight tile pins are 6.2 ps apart at SS and 5.6 ps at FF against 0.2 and
 0.3 ps at global route. Within each side the pins are within 1.4 ps. The
