@@ -228,6 +228,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - -
      - -
      - r19_forward_mask_credits.rst
+   * - r20
+     - 21ddec1
+     - vcn
+     - clock trunk on M6 under its own rule, detailed route on the tree-stage tile views; final report stopped (PSM-0069)
+     - -50.5 (no repair at global route)
+     - -
+     - -22.0 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - r20_top_trunk.rst
    * - r21
      - f3a4787
      - vcn_tile

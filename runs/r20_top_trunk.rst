@@ -213,8 +213,11 @@ Not run or not met
   5 ps behind the west. Both are the next fixes: the spine's delays set again
   on the routed trunk's estimate, and the trunk's nets held to M5 to M7 in
   detailed routing as well.
-- The trunk ECO on this database is recorded below if it finished; its result
-  on a database that cannot go to sign-off is a trim figure only.
+- The trunk ECO was started on this database and stopped, with the session,
+  after three swaps on the spine's path (``clk_spine_tap``, the last of its
+  eight delay buffers and ``clk_spine_out_delay0`` to SLVT, deviation at SS
+  and FF 17.7 to 13.4 ps). It gave no final figure.
+- The orientation fix (commit cdaad38) was not run through the flow.
 - The flow's repair at global route was skipped. With the tree-stage views it
   found 2,302 hold misses on ``ret_data`` outputs and mended about 50 a
   minute, which would have taken most of an hour; those misses follow from

@@ -53,8 +53,8 @@ the tree, 58.6 ps at global route with the routing rule in effect, and 58.9
 ps routed and extracted (r18 67.4 ps), with insertion 248.1 to 345.2 ps and
 setup +6.2 ps in the flow's final report, against the release's target of 50
 ps, so that target is missed so far. `make signoff` at the head builds this
-tree, which has not been routed to the end or signed off; release 1.0 is
-rebuilt from commit 240f4c8.
+tree and the top trunk of run r20, neither of which has been signed off;
+release 1.0 is rebuilt from commit 240f4c8.
 
 | target | limit | measured (r18) |
 |---|---|---|
@@ -127,7 +127,15 @@ gave the figure:
   tile's power-virus power 26.03 mW against 28.87 mW (r21); this is met for
   the tile but not yet in a release run;
 - the top trunk under a routing rule, with the nine sinks within 10 ps before
-  any ECO and the top's skew at most 75 ps: not yet run to routing;
+  any ECO and the top's skew at most 75 ps: the trunk now runs on wide M6
+  under its own rule with the spine's tap at the root (commits 21ddec1 and
+  cdaad38, run r20, `runs/r20_top_trunk.rst`). Routed and extracted before
+  any ECO, on views of the tile after its tree, the eight tile pins are 6.2
+  ps apart at SS and 5.6 ps at FF (r18 43.3 and 36.9 ps), but the spine is
+  30 to 37 ps late, so the nine sinks are 36.7 and 22.5 ps apart. The east
+  half net left 24 um of M6 for M4 in detailed routing. That database could
+  not go to sign-off (trunk buffers in the wrong row orientation, fixed in
+  cdaad38 but not rerun), and the top's skew was not measured;
 - the block's power-virus power at least 4% below 255.86 mW, the steady-window
   power measured on the routed top, and one clean `make signoff` of the
   release.
