@@ -155,6 +155,9 @@ extracted tile::
     fast: insertion 141.6 to 198.0 ps, skew 35.7 ps
     finish report_worst_slack: worst slack max 6.18
 
+The routed tile's picture is ``runs/vcn_tile_route.png`` (the flow's final
+routing image, reduced as ``make -C flow pictures`` does).
+
 The hold ECO then swapped four leaf buffers to their SLVT twins::
 
     [INFO FLW-0990] Before: setup 6.2 ps at SS, hold 3.9 ps at FF

@@ -116,8 +116,9 @@ Open, listed in `signoff/pending`:
   but reach at most 0.6402 groups per cycle at depth 4 and 0.8690 at depth 6
   in the reference model (the plan, section Forward latency).
 
-Open for release 1.1 (issue of the clock tree rework), with the run that
-gave the figure:
+Open for release 1.1, with the run that gave the figure (the two missed
+clock targets are listed in `signoff/pending` as `tile_clock_skew` and
+`trunk_sink_spread`):
 
 - tile clock skew at SS at most 50 ps: 58.9 ps routed (r21, routed without
   the routing rule in effect), limited by the spread between the stage gates' own trees and
