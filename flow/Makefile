@@ -60,7 +60,7 @@ TILE_ROUTE_MAKE = $(MAKE) -C $(FLOW_HOME) \
 # The flow's own makefile does not track the hooks, so a changed hook clears
 # the tree and every stage after it.
 CTS_HOOKS := $(REPO_DIR)/flow/pre_cts.tcl $(REPO_DIR)/flow/post_cts.tcl \
-  $(addprefix $(REPO_DIR)/flow/tile/,pre_cts.tcl post_cts.tcl clock_banks.tcl)
+  $(addprefix $(REPO_DIR)/flow/tile/,pre_cts.tcl post_cts.tcl clock_banks.tcl clock_stages.tcl)
 
 tile-cts: tile-place
 	for hook in $(CTS_HOOKS); do \

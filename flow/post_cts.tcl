@@ -6,6 +6,14 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# GATED TREES
+# A level whose gated trees need delays after the tree is built defines
+# balance_clock_gates (the tile does, in clock_stages.tcl).
+if {[llength [info procs ::balance_clock_gates]]} {
+  balance_clock_gates
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # The input ports' hold counts from the early arrival at the reference flop
 # against the late one at the capture flop, with no common path credit, so

@@ -7,7 +7,7 @@
 # cells slow down more than buffers from the fast corner to the slow one, and
 # a chain of them balanced at one corner left the spine 77 ps early at the
 # other.
-global balance_block target
+global balance_block target spine_target
 set balance_block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -20,6 +20,19 @@ set spine_pins [dict get $pins clk]
 set axi_pins [dict get $pins axi_clk]
 set target [tile_register_arrival [tile_insertion]]
 utl::info FLW 987 "Tile registers at [format {%.1f ps slow, %.1f ps fast} [dict get $target slow] [dict get $target fast]]"
+
+# Placement estimates take every clock wire as M5 at its narrowest, while the
+# trunk is routed on M6 under a rule five times as wide, so the tile pins come
+# earlier once the top is routed. On run r20's routed, extracted top (same
+# trunk, same tile views at both stages) the spine's registers stood 33.9 ps
+# (SS) and 19.7 ps (FF) later than the tiles' mean pin, against 4.6 and 11.6
+# ps earlier on the placement estimates that set its delays: the estimate was
+# 38.5 ps off at SS and 31.3 ps at FF. The spine's target is moved earlier by
+# that much. axi_clk keeps the estimate's target, since no r20 figure
+# measures its error.
+set trunk_estimate_error {slow 38.5 fast 31.3}
+set spine_target [dict map {corner time} $target {expr {$time - [dict get $trunk_estimate_error $corner]}}]
+utl::info FLW 969 "Spine registers aimed at [format {%.1f ps slow, %.1f ps fast} [dict get $spine_target slow] [dict get $spine_target fast]] for the routed trunk"
 
 # A delay buffer goes between the root net and all of its loads
 proc delay_root {net_name index master} {
@@ -57,7 +70,8 @@ proc delay_root {net_name index master} {
 # worse corner nearer its target.
 proc shortfalls {pins clock} {
   set arrival [mean_arrival $pins $clock]
-  return [dict map {corner time} $::target {expr {$time - [dict get $arrival $corner]}}]
+  set goal [expr {$clock eq "clk" ? $::spine_target : $::target}]
+  return [dict map {corner time} $goal {expr {$time - [dict get $arrival $corner]}}]
 }
 
 proc worst_miss {short step count} {
