@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the plan or the reason for none, and the test or
-run that covers it. Rows R12 and R13 come from a second reading of the plan. Rows from R14 onwards
-come from a review of the tile's clock tree change in the Clocking section.
+run that covers it. Rows R12 and R13 come from a second reading of the plan. Rows R14 to R17
+come from a review of the tile's clock tree change in the Clocking section. Rows from R18 onwards
+come from a review of the release 1.1 Clocking section, covering the top trunk and the tile's stage
+gates, against the flow's scripts and runs r20 and r21.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +197,144 @@ come from a review of the tile's clock tree change in the Clocking section.
      - low
      - The plan states the built figure (24 flops).
      - tree log of run r21 (``CTS-0029``)
+   * - R18
+     - The spine's target is moved earlier by a fixed 38.5 ps (SS) and
+       31.3 ps (FF), measured once on run r20, whose routed east half net
+       had 24 um on M4 and put the tiles' mean pin about 3 ps late. A route
+       that keeps that net on M6 leaves the spine about 3 ps late, and a
+       detour elsewhere moves it again. The offset does not depend on the
+       tile's insertion, because r20 measured both stages on the same views,
+       but the delay count does. The plan's five delay buffers hold only for
+       r20's tree-stage views (190.4 ps at SS). A top build with the offset of
+       commit 87c8e64 on the views of r21's routed tile put ten on the spine's tap and twenty on
+       ``axi_clk`` (FLW-0989), before any stage gate delay raised the
+       tile's insertion. The trunk ECO only speeds buffers
+       up. It trims a late spine through its tap and delay buffers, but an
+       early spine only through the half, side and pair buffers that all
+       tile paths share, a few ps per swap (r18: 14 swaps took the spread
+       from 43.3 to 21.0 ps at SS).
+     - medium
+     - Aim the spine a few ps late of the corrected target (for example
+       5 ps), so that what remains is on the side the ECO can trim. The
+       plan drops the figure of five and says that the count follows the
+       tile views. The offset is measured again from the release run's
+       routed top before the ECO.
+     - the trunk ECO's ``Before`` lines (FLW-0970) and ``make -C flow/top
+       top-trunk-report`` on the routed top, not yet run
+   * - R19
+     - ``axi_clk`` keeps the estimate's target, but r20 measured the part of
+       the error that lies in the trunk. Its tile pins came about 52 ps (SS)
+       and 37 ps (FF) earlier routed than on placement estimates, and the
+       spine's own path, which like ``axi_clk``'s does not ride the trunk,
+       14.5 and 6.5 ps earlier. With those shifts the top build of R18
+       (``axi_clk`` registers at 511.3 and 308.3 ps against the tiles'
+       515.4 and 317.4 ps on estimates) routes to ``axi_clk`` registers
+       about 33 ps (SS) and 21 ps (FF) after the tiles' registers, and about
+       30 and 25 ps after the spine's ``clk`` registers that are timed with
+       them (counter reads into the AXI read data, the policy register into
+       the core logic). The ECO's ``axi_clk`` step must then swap most of
+       its twenty delay buffers to pull them back.
+     - medium
+     - Aim ``axi_clk`` at the spine's corrected target, since its tree
+       starts at the spine and does not ride the trunk either. The plan says
+       so in place of keeping the estimate's target.
+     - the trunk ECO's ``axi_clk`` lines (FLW-0975, FLW-0978), ``make -C
+       flow/top top-clock-report`` and sign-off's timing check on the paths
+       between ``clk`` and ``axi_clk``, not yet run
+   * - R20
+     - The top is repaired at global route, where r20 put the spine 45.4 ps
+       (SS) and 35.1 ps (FF) after the tiles' mean pin, and extraction put
+       it 33.9 and 20.0 ps after. From global route to extraction the spine
+       moves 15.1 ps earlier at FF against the tile pins. A path from the
+       spine into a near tile repaired to exactly the flow's 20 ps hold
+       uncertainty on the tiles' clock pins, 12 ps above sign-off's 8 ps and
+       sized on run r12, reads about 3 ps short at FF once extracted. The top
+       has no hold ECO, and the trunk ECO keeps its swaps unless they make
+       hold worse.
+     - medium
+     - Size the flow-only hold uncertainty on the tiles' clock pins from the
+       shift between global route and extraction, 26 ps on r20's figures,
+       with its reason in the constraints, and confirm the shift on the
+       release run.
+     - the trunk ECO's hold at FF before its swaps (FLW-0973) and sign-off's
+       timing check (hold at FF) on the routed top, not yet run
+   * - R21
+     - Each stage gate is set against the bank and pointer flops' middle
+       (332.3 ps at SS, 188.3 ps at FF) alone, whatever feeds it. Two tree
+       builds with trial forms of the stage balance on r21's placement,
+       which have no run record, differ by one buffer at two gates. In the first, ``benes1``
+       ends at 340.6 ps mean and ``delay2`` at 320.2 ps. In the second,
+       ``benes1`` ends at 314.3 ps, 10 ps before ``benes2``, which it feeds,
+       and ``delay2`` at 339.4 ps, 16.8 ps after ``delay1``, which feeds it
+       flop to flop. The repair after the tree inserted 1,753 hold buffers in
+       the first and 3,106 in the second (1,797 with the rule as committed
+       in 87c8e64, by its message), so the cost follows where each gate's
+       rounding falls. At r18's 0.29 uW per hold buffer
+       the difference is about 0.4 mW a tile and 3 mW for eight, against the
+       release's power target.
+     - medium
+     - Choose each gate's count along the pipeline, so that no stage is
+       clocked more than a few ps after the stage that feeds it, and among
+       those counts take the one nearest the banks' middle. The hold buffers
+       that the repair inserts after the tree are reported beside the gates'
+       arrivals.
+     - FLW-0965 and RSZ-0032 in the tile's tree log, sign-off's timing
+       (hold at SS and FF) and power on the routed tile, not yet run
+   * - R22
+     - The plan says that a buffer goes in while it brings the gate nearer
+       the middle, so a gate within half a step gets none. The script keeps
+       a buffer that leaves the worse corner up to 2 ps further away, so a
+       gate up to half a step and 1 ps early gets one and ends late. Its
+       comment gives the reason the wrong way round. A stage clocked before
+       the flops that feed it gains hold margin, and it is a stage clocked
+       before the flops that it feeds (``benes1`` before ``benes2``) that
+       needs hold buffers.
+     - low
+     - The plan states the rule as built, with its 2 ps bias to the later
+       side and the reason, and the comment names the stage's own loads.
+     - FLW-0965 in the tile's tree log gives each gate's count and
+       arrivals
+   * - R23
+     - The stage gates' delay buffers are named ``clkdelay_*``, which none of
+       the name patterns of the clock tree cell table matches
+       (``clkbuf_leaf*``, ``clkbuf*``, ``clkload*``, ``delaybuf*``). The
+       twelve BUFx2 of both tree builds would be missing from the release's
+       before-and-after table.
+     - low
+     - Count ``clkdelay_*`` as delay buffers in the table.
+     - the clock tree cell table of the release run's record, from
+       sign-off's power on the routed tile, not yet run
+   * - R24
+     - No step of the release run judges the release's clock targets.
+       ``make signoff`` runs both clock reports at 100 ps of skew and does
+       not run the trunk report, so a tile at 58.9 ps, a top at 93 ps and
+       nine sinks 36.7 ps apart all pass. The trunk report's default stage
+       is ``6_final``, which the ECO has rewritten, and the routed database
+       kept before the ECO has no SDC of its own name, so the report cannot
+       read it. The stage balance can also drop out silently, because the
+       flow calls ``balance_clock_gates`` only when the procedure exists and
+       nothing fails when FLW-0964 is missing or a gate ends more than a
+       step from its target.
+     - medium
+     - The tile's tree step requires FLW-0964 in its log, as the top's ECO
+       step requires FLW-0977. The top's ECO step runs the trunk report at
+       10 ps on the routed database before its swaps, with the SDC copied
+       beside it. The tile and top clock reports add a verdict at the
+       release's 50 and 75 ps, which goes to ``signoff/pending`` while
+       missed and does not stop the run.
+     - the release run's top checks once changed. Until then the ECO's
+       ``Before`` lines (FLW-0970) and the clock reports' figures, read
+       against the targets, not yet run
+   * - R25
+     - Rows R15 and R16 are still open. The stage balance takes up R15's
+       second fix, and the two tree builds of R21 gave 34.0 and 36.3 ps of
+       skew at SS on placement estimates (21.8 and 20.8 ps at FF). The bank
+       gates are still shared unevenly (12 to 21 per tap, FLW-0973), and
+       the bank flops, 322.9 to 348.0 ps at SS, remain the latest sinks.
+       Routed skew and the slew at the gates' clock pins were not measured.
+     - high
+     - Keep R15 and R16 open until the routed tile is measured. If the
+       routed skew at SS exceeds 50 ps, share the bank gates over the taps
+       by count (at most 16 each) before the stages are balanced.
+     - ``make -C flow tile-clock-report`` on the routed tile and
+       sign-off's clocks check (slew) on the tile, not yet run
