@@ -25,10 +25,12 @@ if {[info exists ::env(FLOW_FREE_SCAN)]} {
   # port select bit reached 104 loads across the tile from one BUFx24 at
   # 174 ps, and missed setup by 11.5 ps once extracted.
   set_max_fanout 24 [current_design]
-  # Flow only: hold into the tiles gets 12 ps more margin. Repaired to +12 ps
+  # Flow only: hold into the tiles gets 26 ps more margin. Repaired to +12 ps
   # on global-route wires, 10 lane result inputs read -0.9 ps at FF once
-  # extracted, and these paths have 140 ps of setup to spare.
-  set_clock_uncertainty -hold 20 [get_pins u_tile*/clk]
+  # extracted (run r18), and in run r20 the spine's registers came 15 ps
+  # nearer the tile pins at FF from global route to extraction. These paths
+  # have 140 ps of setup to spare.
+  set_clock_uncertainty -hold 34 [get_pins u_tile*/clk]
 } else {
   # Functional mode: scan_en low, clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]

@@ -353,9 +353,11 @@ whose own spread the rule keeps small. In run r20 the estimate put the spine
 4.6 ps (SS) and 11.6 ps (FF) before the tiles' registers, and the routed,
 extracted top put it 33.9 and 19.7 ps after them, with the same trunk and the
 same tile views at both stages. The spine's target is therefore moved earlier
-by that difference, 38.5 ps at SS and 31.3 ps at FF, which leaves five delay
-buffers where r20 had eight. ``axi_clk`` keeps the estimate's target. The
-routed top gets a trunk ECO as a trim. The spine counts as a ninth sink, at its registers' mean arrival less
+by that difference less 5 ps (33.5 ps at SS and 26.3 ps at FF), so
+that the spine is aimed slightly late: the trunk ECO can speed a late spine
+up but cannot slow an early one. ``axi_clk``'s registers are timed against
+the spine's and share its target. The number of delay buffers follows from
+the tile views' insertion. The routed top gets a trunk ECO as a trim. The spine counts as a ninth sink, at its registers' mean arrival less
 the tile's insertion, and buffers between the sinks and the root are swapped
 to their SLVT twins while that brings the nine nearer their mean, summed over
 SS and FF. The twins have the same footprint and pins, so no wire changes, and
@@ -382,11 +384,14 @@ The builder balances each stage gate's tree in itself but takes the gate's
 clock pin as a sink of the root's tree, so the stage flops' mean arrivals
 spread from 295 ps (``benes3``) to 319 ps (``benes1``) at SS, while the bank
 and pointer flops span 317 to 348 ps. Once the bank gates are moved, each
-stage gate gets BUFx2 delay buffers in front of its clock pin, one at a time,
-as long as each brings its flops' mean arrival nearer the middle of the bank
-and pointer flops' span at the worse of SS and FF. One buffer with its wire
-to the gate adds about 20 to 25 ps at SS, so a gate within half that of the
-middle gets none.
+stage gate gets BUFx2 delay buffers in front of its clock pin, one at a time. A
+buffer stays if it leaves the gate's flops' mean arrival, at the worse of SS
+and FF, no more than 2 ps further from the middle of the bank and pointer
+flops' span than before. One buffer with its wire to the gate adds about 20
+to 25 ps at SS, so a gate within about half that of the middle gets none.
+Near ties go to the later side, because a stage clocked well before the
+stage that it feeds needs hold buffers on every path between them. The
+counts are set gate by gate, not along the pipeline (review row R21).
 Release 1.0's tree gave every bank net a root buffer and two branch buffers
 of BUFx12 and balanced the banks by delay buffers and dummy loads, which put
 19% of the tile's power-virus power in clock tree cells (5.59 mW of 28.87 mW,

@@ -67,6 +67,7 @@ tile-cts: tile-place
 	  test $(TILE_BUILD)/results/4_1_cts.odb -nt $$hook || { $(TILE_ROUTE_MAKE) clean_cts; break; }; \
 	done
 	$(TILE_ROUTE_MAKE) cts
+	grep -q 'FLW-0964' $(TILE_BUILD)/logs/4_1_cts.log
 	$(MAKE) tile-clock-report CLOCK_STAGE=4_cts
 
 tile-global-route: tile-cts

@@ -107,9 +107,10 @@ proc balance_clock_gates {} {
   # A buffer's step (about 25 ps at SS with the wire to the gate) is known
   # only once it is in, so each one stays only if it leaves the worse corner
   # no more than 2 ps further from its target. Near ties go to the later
-  # side, because a stage clocked before the flops that feed it needs hold
-  # buffers: with benes1 left 13 ps early rather than 14 ps late, the repair
-  # after the tree inserted 3,106 hold buffers against 1,753.
+  # side, because a stage clocked well before the stage it feeds leaves hold
+  # buffers on every path between them: with benes1 left 13 ps early rather
+  # than 14 ps late, the repair after the tree inserted 3,106 hold buffers
+  # against 1,753.
   set added 0
   foreach {gate flops} $stage_gates {
     set clock_pin [$gate findITerm CLK]

@@ -69,6 +69,7 @@ top-route: top-global-route
 top-eco: top-route
 	test -s $(TOP_BUILD)/results/6_1_fill_routed.odb || cp $(TOP_BUILD)/results/6_1_fill.odb $(TOP_BUILD)/results/6_1_fill_routed.odb
 	test -s $(TOP_BUILD)/results/6_final_routed.spef || cp $(TOP_BUILD)/results/6_final.spef $(TOP_BUILD)/results/6_final_routed.spef
+	test -s $(TOP_BUILD)/results/6_1_fill_routed.sdc || cp $(TOP_BUILD)/results/6_final.sdc $(TOP_BUILD)/results/6_1_fill_routed.sdc
 	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" run RUN_SCRIPT=$(REPO_DIR)/flow/top/eco_trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk
 	grep -q 'FLW-0977' $(TOP_BUILD)/logs/6_eco_trunk.log
 	$(TOP_MAKE) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_report do-gds

@@ -28,9 +28,11 @@ utl::info FLW 987 "Tile registers at [format {%.1f ps slow, %.1f ps fast} [dict 
 # (SS) and 19.7 ps (FF) later than the tiles' mean pin, against 4.6 and 11.6
 # ps earlier on the placement estimates that set its delays: the estimate was
 # 38.5 ps off at SS and 31.3 ps at FF. The spine's target is moved earlier by
-# that much. axi_clk keeps the estimate's target, since no r20 figure
-# measures its error.
-set trunk_estimate_error {slow 38.5 fast 31.3}
+# that much less 5 ps, because that figure comes from one run and the trunk
+# ECO, which only speeds buffers up, can mend a late spine but not an early
+# one. axi_clk's registers are timed against the spine's, so they share the
+# target.
+set trunk_estimate_error {slow 33.5 fast 26.3}
 set spine_target [dict map {corner time} $target {expr {$time - [dict get $trunk_estimate_error $corner]}}]
 utl::info FLW 969 "Spine registers aimed at [format {%.1f ps slow, %.1f ps fast} [dict get $spine_target slow] [dict get $spine_target fast]] for the routed trunk"
 
@@ -70,8 +72,7 @@ proc delay_root {net_name index master} {
 # worse corner nearer its target.
 proc shortfalls {pins clock} {
   set arrival [mean_arrival $pins $clock]
-  set goal [expr {$clock eq "clk" ? $::spine_target : $::target}]
-  return [dict map {corner time} $goal {expr {$time - [dict get $arrival $corner]}}]
+  return [dict map {corner time} $::spine_target {expr {$time - [dict get $arrival $corner]}}]
 }
 
 proc worst_miss {short step count} {
