@@ -19,6 +19,7 @@ include scripts/scan.mk
 include scripts/ir.mk
 include scripts/flat.mk
 include scripts/activity.mk
+include scripts/steady_power.mk
 include scripts/views.mk
 
 # CI

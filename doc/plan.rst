@@ -591,6 +591,15 @@ included. The bench's steady window (``FIGURE power_window_start_ns`` and
 most 1.092 times the figure used. ``make activity`` checks the per-cell power
 tables that the IR runs read and prints the flips the netlist run reached.
 
+``make steady-power`` measures the steady power itself. It runs the power
+virus on the routed netlists of both levels in Verilator twice, dumping the
+activity of every netlist net once over the whole run and once over the bench's
+window, and OpenSTA computes the power of each at TT with the extracted
+parasitics of the top and of every tile instance. ``make ir-virus`` then scales
+sign-off's tables by 1.2 times the larger of the two powers over the whole-run
+power, and fails when that result is missing, failed, or has fewer than 95% of
+its nets annotated from the dump.
+
 .. list-table:: Power-virus power at TT (run r18)
    :header-rows: 1
 
