@@ -122,10 +122,10 @@ ir-flat-bad-input:
 # around it. Everything is written under build/ir_virus.
 # Sign-off's tables average the whole run, reset and ramp included, so the
 # factor is 1.2 times the larger of the steady-window and whole-run power of
-# make steady-power, over its whole-run power. A missing or failed
-# steady-power result fails ir-virus.
+# make steady-power on the top, over its whole-run power. A missing or
+# failed steady-power result, or one of the tile alone, fails ir-virus.
 IR_VIRUS_STEADY ?= build/steady_power/steady_power.txt
-IR_VIRUS_STEADY_SCALE = $(IR_PYTHON) scripts/steady_power.py --result $(IR_VIRUS_STEADY) scale --margin 1.2
+IR_VIRUS_STEADY_SCALE = $(IR_PYTHON) scripts/steady_power.py --result $(IR_VIRUS_STEADY) scale --margin 1.2 --level vcn
 IR_VIRUS_SCALE ?= $(shell $(IR_VIRUS_STEADY_SCALE) 2> /dev/null)
 IR_VIRUS_LIMIT_PCT ?= 3.0
 IR_VIRUS_OUT ?= build/ir_virus

@@ -98,7 +98,7 @@ steady-power: $(SCAN_CELLS)
 	$(call steady_sta,window)
 	$(STEADY_STEP) report --whole-log $(STEADY_OUT)/whole/run.log --window-log $(STEADY_OUT)/window/run.log \
 	  --whole-power $(STEADY_OUT)/whole/power.txt --window-power $(STEADY_OUT)/window/power.txt \
-	  --min-annotated-pct $(STEADY_MIN_ANNOTATED_PCT)
+	  --min-annotated-pct $(STEADY_MIN_ANNOTATED_PCT) --level $(STEADY_LEVEL)
 
 # BAD INPUT
 # Each case must fail with its own message, from the outputs of the last

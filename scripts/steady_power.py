@@ -258,7 +258,7 @@ def report(args):
         raise CannotRun(f"{args.window_log}: the dump did not span {start:g} to {end:g} ns")
     steady = session(args.window_power)
     whole = session(args.whole_power)
-    lines = [f"window_ns {start:g} {end:g}"]
+    lines = [f"level {args.level}", f"window_ns {start:g} {end:g}"]
     for name, power in (("steady_window_mw", steady), ("whole_run_mw", whole)):
         annotated, total = power["nets"]
         share = 100.0 * annotated / total if total else 0.0
@@ -278,7 +278,9 @@ def scale(args):
     for line in lines[1:]:
         words = line.split()
         if len(words) >= 2:
-            found[words[0]] = number(words[1], args.result)
+            found[words[0]] = words[1] if words[0] == "level" else number(words[1], args.result)
+    if found.get("level") != args.level:
+        raise CannotRun(f"{args.result}: level {found.get('level')}, not {args.level}")
     for key in ("steady_window_mw", "whole_run_mw"):
         if not found.get(key, 0) > 0:
             raise CannotRun(f"{args.result}: no {key}")
@@ -306,8 +308,10 @@ def main():
     step.add_argument("--whole-power", required=True)
     step.add_argument("--window-power", required=True)
     step.add_argument("--min-annotated-pct", type=float, required=True)
+    step.add_argument("--level", required=True)
     step = steps.add_parser("scale", parents=[common])
     step.add_argument("--margin", type=float, required=True)
+    step.add_argument("--level", required=True)
     args = parser.parse_args()
 
     try:
