@@ -250,6 +250,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0 (router)
      - -
      - r21_tile_clock_tree.rst
+   * - r22
+     - 87c8e64
+     - vcn
+     - development top on r21's routed tile views: trunk nine sinks 3.8 ps (SS) and 2.8 ps (FF) apart before any ECO
+     - +24.7 (flow)
+     - -
+     - +10.0 (FF, flow, after the ECO)
+     - 0
+     - 0 (router)
+     - -
+     - r22_top_trunk_routed.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written
