@@ -397,9 +397,11 @@ of BUFx12 and balanced the banks by delay buffers and dummy loads, which put
 19% of the tile's power-virus power in clock tree cells (5.59 mW of 28.87 mW,
 run r18).
 
-Clock nets above the flops are routed under a rule of double width and
-double spacing on the platform's clock layers (M4 to M6), so that the routed
-tree stays near the built one, which is estimated on M5. In r18 routing added
+Clock nets above the flops are routed under a rule of double spacing on the
+platform's clock layers (M4 to M6), so that the routed tree stays near the
+built one, which is estimated on M5. They keep the default width, because
+the kit's width tables allow nothing between 0.024 and 0.120 um on M4 and M5,
+and a double-width rule left the detailed router with RECTONLY violations. In r18 routing added
 20 ps to the built skew (47.6 ps after the tree, 67.4 ps routed, at SS).
 
 Resets
