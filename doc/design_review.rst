@@ -7,7 +7,8 @@ severity, the fix taken into the plan or the reason for none, and the test or
 run that covers it. Rows R12 and R13 come from a second reading of the plan. Rows R14 to R17
 come from a review of the tile's clock tree change in the Clocking section. Rows from R18 onwards
 come from a review of the release 1.1 Clocking section, covering the top trunk and the tile's stage
-gates, against the flow's scripts and runs r20 and r21.
+gates, against the flow's scripts and runs r20 and r21. Row R26 comes from the first start of the
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +220,13 @@ gates, against the flow's scripts and runs r20 and r21.
        plan drops the figure of five and says that the count follows the
        tile views. The offset is measured again from the release run's
        routed top before the ECO.
-     - the trunk ECO's ``Before`` lines (FLW-0970) and ``make -C flow/top
-       top-trunk-report`` on the routed top, not yet run
+     - Taken in commit 6facae8: the target keeps 5 ps of the error (33.5
+       ps at SS, 26.3 ps at FF) and the plan drops the figure of five. Run
+       r22 (flow of 87c8e64, full 38.5 and 31.3 ps, r21's views) put the
+       nine sinks 3.8 ps (SS) and 2.8 ps (FF) apart before any ECO, the
+       spine 2.3 ps late and 1.5 ps early against the tiles' mean pin.
+       The release run's ``make -C flow/top top-trunk-report`` on the
+       routed top before the ECO, not yet run
    * - R19
      - ``axi_clk`` keeps the estimate's target, but r20 measured the part of
        the error that lies in the trunk. Its tile pins came about 52 ps (SS)
@@ -238,7 +244,8 @@ gates, against the flow's scripts and runs r20 and r21.
      - Aim ``axi_clk`` at the spine's corrected target, since its tree
        starts at the spine and does not ride the trunk either. The plan says
        so in place of keeping the estimate's target.
-     - the trunk ECO's ``axi_clk`` lines (FLW-0975, FLW-0978), ``make -C
+     - Taken in commit 6facae8. Run r22, before it, had ``axi_clk`` 45.3 ps
+       late at SS and swapped all twenty of its delay buffers. Then the trunk ECO's ``axi_clk`` lines (FLW-0975, FLW-0978), ``make -C
        flow/top top-clock-report`` and sign-off's timing check on the paths
        between ``clk`` and ``axi_clk``, not yet run
    * - R20
@@ -256,7 +263,7 @@ gates, against the flow's scripts and runs r20 and r21.
        shift between global route and extraction, 26 ps on r20's figures,
        with its reason in the constraints, and confirm the shift on the
        release run.
-     - the trunk ECO's hold at FF before its swaps (FLW-0973) and sign-off's
+     - Taken in commit 6facae8 (34 ps in the flow's constraints). Then the trunk ECO's hold at FF before its swaps (FLW-0973) and sign-off's
        timing check (hold at FF) on the routed top, not yet run
    * - R21
      - Each stage gate is set against the bank and pointer flops' middle
@@ -292,7 +299,7 @@ gates, against the flow's scripts and runs r20 and r21.
      - low
      - The plan states the rule as built, with its 2 ps bias to the later
        side and the reason, and the comment names the stage's own loads.
-     - FLW-0965 in the tile's tree log gives each gate's count and
+     - Taken in commit 6facae8. FLW-0965 in the tile's tree log gives each gate's count and
        arrivals
    * - R23
      - The stage gates' delay buffers are named ``clkdelay_*``, which none of
@@ -322,7 +329,10 @@ gates, against the flow's scripts and runs r20 and r21.
        beside it. The tile and top clock reports add a verdict at the
        release's 50 and 75 ps, which goes to ``signoff/pending`` while
        missed and does not stop the run.
-     - the release run's top checks once changed. Until then the ECO's
+     - Partly taken in commit 6facae8: the tree step requires FLW-0964 and
+       the routed database before the ECO gets its SDC. The verdicts at 50
+       and 75 ps and the trunk report are read by hand into the release
+       run's record, and are not steps of ``make signoff``. Then the release run's top checks once changed. Until then the ECO's
        ``Before`` lines (FLW-0970) and the clock reports' figures, read
        against the targets, not yet run
    * - R25
@@ -338,3 +348,19 @@ gates, against the flow's scripts and runs r20 and r21.
        by count (at most 16 each) before the stages are balanced.
      - ``make -C flow tile-clock-report`` on the routed tile and
        sign-off's clocks check (slew) on the tile, not yet run
+   * - R26
+     - The tile's double-width clock rule of R14 cannot be drawn on M4 and
+       M5: their width tables allow 0.024, 0.120, 0.216 um and up, nothing
+       at 0.048 um. The first start of the release run (commit 6facae8)
+       reached its tile's detailed route and was left with 68 RECTONLY
+       violations on M4 and M5, all on ruled clock nets, after eight passes
+       (9,227 after the first). R14's fix read back the width, which was
+       doubled as asked, so it did not catch this.
+     - high
+     - The rule doubles the spacing only and keeps the default width, and
+       the flow reads back a doubled M5 spacing at the default width
+       (FLW-0975, commit ddc038e). The run was stopped and started again.
+       R14's measurement of usage at global route stands for the width
+       only in the r21 trial.
+     - the release run's tile detailed route and sign-off's drc check on
+       the tile, not yet run
