@@ -597,10 +597,10 @@ tables that the IR runs read and prints the flips the netlist run reached.
 virus on the routed netlists of both levels in Verilator twice, dumping the
 activity of every netlist net once over the whole run and once over the bench's
 window, and OpenSTA computes the power of each at TT with the extracted
-parasitics of the top and of every tile instance. ``make ir-virus`` then scales
-sign-off's tables by 1.2 times the larger of the two powers over the whole-run
-power, and fails when that result is missing, failed, or has fewer than 95% of
-its nets annotated from the dump.
+parasitics of the top and of every tile instance. Its result fails when fewer
+than 95% of the nets are annotated from the dump. ``make ir-virus`` still
+scales sign-off's whole-run tables by 1.2 and does not read this result,
+because ``make signoff`` does not run ``make steady-power``.
 
 .. list-table:: Power-virus power at TT (run r18)
    :header-rows: 1

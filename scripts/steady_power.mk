@@ -2,8 +2,9 @@
 # Runs the bench's power virus on the routed netlists twice, once dumping the
 # DUT's activity over the whole run and once over the window that the bench
 # counts its switch flips in, and gives each to OpenSTA at the typical corner
-# with the extracted parasitics. make ir-virus reads the ratio of the two for
-# its power scale. Everything is written under build/steady_power.
+# with the extracted parasitics, so that the steady power can be set against
+# the whole-run average of sign-off's power tables. Everything is written
+# under build/steady_power.
 STEADY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STEADY_LEVEL ?= vcn
 STEADY_TOP_NETLIST ?= build/flow/vcn/results/6_final.v
@@ -33,8 +34,10 @@ STEADY_ROOT_vcn_tile = $(STEADY_SCOPE_vcn_tile)=vcn_tile
 STEADY_SOURCES = $(SCAN_CELLS) tb/models/ICGx1_ASAP7_75t_L.v tests/steady_power_cells.sv \
   $(STEADY_NETLISTS_$(STEADY_LEVEL)) $(STEADY_RTL_$(STEADY_LEVEL)) $(TB) tests/steady_power_tb.sv
 
-# Only the nets of the netlist modules are dumped (tests/steady_power.vlt),
-# and with --trace-underscore, because the synthesized nets are named _N_.
+# The cell models stay out of the dump (tests/steady_power.vlt), and
+# --trace-underscore keeps the synthesized nets, which are named _N_. The
+# bench stays in the dump and vcn is kept from inlining, because without
+# either Verilator left the nets of vcn itself out of the dump.
 # The dump's declarations build at -O0, because at -O1 each of their files
 # took minutes. A fixed seed makes both runs alike.
 STEADY_VERILATOR = verilator --binary --timing --trace-saif --trace-underscore --threads 1 -j $(STEADY_JOBS) \

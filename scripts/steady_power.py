@@ -103,6 +103,9 @@ def read_netlists(paths):
 # the dump opens but writes the absolute time as DURATION, so DURATION and T0
 # are restated for the span [from, to]. A net that is high when the dump
 # opens counts one toggle there, which both spans share.
+# OpenSTA's SAIF reader takes no instance name with a slash, which the top's
+# flattened spine cells have (u_ctrl/...), so their pins go to a list of
+# their own (scope below the root, instance, pin, toggles per ns, duty).
 
 def scopes(modules, roots):
     wanted = {}
@@ -177,6 +180,7 @@ def span(args):
     wanted = scopes(modules, args.root)
     timescale, length, nets = read_saif(args.saif, wanted, args.from_ns, args.to_ns)
     written = missing = toggles = 0
+    slashed = []
     lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', '(PROGRAM_NAME "scripts/steady_power.py")',
              "(DIVIDER / )", f"(TIMESCALE {timescale})", f"(DURATION {length})"]
 
@@ -190,6 +194,13 @@ def span(args):
             known = [(pin, found[net]) for pin, net in pins if net in found]
             missing += len(pins) - len(known)
             if not known:
+                continue
+            if "/" in name:
+                for pin, (high, count) in known:
+                    slashed.append(f"{'/'.join(path[len(root_path):]) or '-'} {name} {pin} "
+                                   f"{count * ticks / length:.6g} {high / length:.6g}")
+                    written += 1
+                    toggles += count
                 continue
             lines.append(f"{' ' * depth}(INSTANCE {name}")
             lines.append(f"{' ' * depth} (NET")
@@ -206,18 +217,21 @@ def span(args):
             emit(child, depth + 1)
             lines.append(f"{' ' * depth})")
 
+    ticks = TICKS_PER_NS[timescale]
     for root in args.root:
-        path = tuple(root.partition("=")[0].split("/"))
-        for depth, name in enumerate(path):
+        root_path = tuple(root.partition("=")[0].split("/"))
+        for depth, name in enumerate(root_path):
             lines.append(f"{' ' * depth}(INSTANCE {name}")
-        emit(path, len(path))
-        lines.extend(f"{' ' * depth})" for depth in reversed(range(len(path))))
+        emit(root_path, len(root_path))
+        lines.extend(f"{' ' * depth})" for depth in reversed(range(len(root_path))))
     lines.append(")")
     if not written or not toggles:
         raise CannotRun(f"{args.saif}: {written} pins with {toggles} toggles")
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
+    with open(args.out + ".pins", "w") as out:
+        out.write("".join(line + "\n" for line in slashed))
     print(f"{args.out}: {written} cell pins, {missing} without a net in the dump, {toggles} toggles over "
           f"{length / TICKS_PER_NS[timescale]:.3f} ns")
 

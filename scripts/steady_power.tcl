@@ -91,8 +91,40 @@ if {[catch {read_saif -scope $::env(STEADY_SCOPE) $::env(STEADY_SAIF)} message]}
   finish "FAILED: $span: $::env(STEADY_SAIF) not read ([lindex [split $message \n] 0])" {}
 }
 
+# Cells named with a slash come from a list of their own, in toggles per ns.
+set listed [dict create]
+if {[catch {
+  set handle [open $::env(STEADY_SAIF).pins]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} continue
+    lassign [split $line " "] scope name pin density duty
+    dict lappend listed $scope [list $name $pin $density $duty]
+  }
+  close $handle
+  set_cmd_units -time ns
+  dict for {scope entries} $listed {
+    set cells [dict create]
+    foreach cell [get_cells -quiet [expr {$scope eq "-" ? "*" : "$scope/*"}]] {
+      dict set cells [string map {\\ {}} [get_name $cell]] $cell
+    }
+    foreach entry $entries {
+      lassign $entry name pin density duty
+      if {![dict exists $cells $name]} {
+        error "no cell $name under [expr {$scope eq "-" ? "the top" : $scope}]"
+      }
+      set object [get_pins -quiet -of_objects [dict get $cells $name] -filter "lib_pin_name == $pin"]
+      if {[llength $object] != 1} {
+        error "no pin $pin on $name"
+      }
+      set_power_activity -pins $object -density $density -duty $duty
+    }
+  }
+} message]} {
+  finish "FAILED: $span: $::env(STEADY_SAIF).pins not applied ([lindex [split $message \n] 0])" {}
+}
+
 # Every signal pin of a cell counts, and a net counts by the output pin that
-# drives it. Anything other than the file's activity is left unannotated.
+# drives it. Activity from anywhere but the dump counts as unannotated.
 set pins 0
 set annotated_pins 0
 set nets 0
@@ -103,7 +135,7 @@ foreach instance [sta::network_leaf_instances] {
   }
   foreach pin [get_pins -quiet -of_objects $instance] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
-    set known [expr {[lindex [get_property $pin activity] 2] eq "saif"}]
+    set known [expr {[lindex [get_property $pin activity] 2] in {saif user}}]
     incr pins
     incr annotated_pins $known
     if {[get_property $pin direction] eq "output"} {
