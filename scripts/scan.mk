@@ -16,7 +16,9 @@ scan: scan-tile scan-top scan-bad-input
 # CELL MODELS
 # Built from the kit's typical Liberty at run time. read_liberty makes no model
 # of an integrated clock gate, so ICG cells are left out here and the bench
-# takes the clock gate model from tb/models.
+# takes the clock gate model from tb/models. The tile's hold ECO can swap a
+# bank gate to its SLVT twin, so tests/clock_gate_models.sv gives the other
+# flavours the same model.
 SCAN_LIBERTY_DIR := $(SCAN_PLATFORM)/lib/NLDM
 SCAN_LIBERTY := $(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SIMPLE,\
   $(firstword $(sort $(wildcard $(SCAN_LIBERTY_DIR)/asap7sc7p5t_$(family)_$(flavour)_TT_nldm_*.lib.gz)))))
@@ -43,7 +45,7 @@ SCAN_VERILATOR = verilator --binary --timing --threads 1 -j $(SCAN_JOBS) -Wno-fa
 
 define scan_flush
 	rm -rf $(1)/obj $(1)/flush.txt
-	$(SCAN_VERILATOR) $(4) -Mdir $(1)/obj $(SCAN_CELLS) tb/models/ICGx1_ASAP7_75t_L.v $(2) tests/scan_flush_tb.sv \
+	$(SCAN_VERILATOR) $(4) -Mdir $(1)/obj $(SCAN_CELLS) tb/models/ICGx1_ASAP7_75t_L.v tests/clock_gate_models.sv $(2) tests/scan_flush_tb.sv \
 	  -o flush > $(1)/verilator.log 2>&1 || { tail -20 $(1)/verilator.log; exit 1; }
 	$(1)/obj/flush +expect=$(3) > $(1)/flush.txt 2>&1; status=$$?; cat $(1)/flush.txt; exit $$status
 	grep -q '^FLUSH PASSED' $(1)/flush.txt

@@ -31,7 +31,7 @@ STEADY_SCOPE_vcn = steady_power_tb/bench/dut
 STEADY_SCOPE_vcn_tile = $(STEADY_SCOPE_vcn)/$(STEADY_TILE_INSTANCE)
 STEADY_ROOT_vcn = $(STEADY_SCOPE_vcn)=vcn
 STEADY_ROOT_vcn_tile = $(STEADY_SCOPE_vcn_tile)=vcn_tile
-STEADY_SOURCES = $(SCAN_CELLS) tb/models/ICGx1_ASAP7_75t_L.v tests/steady_power_cells.sv \
+STEADY_SOURCES = $(SCAN_CELLS) tb/models/ICGx1_ASAP7_75t_L.v tests/clock_gate_models.sv \
   $(STEADY_NETLISTS_$(STEADY_LEVEL)) $(STEADY_RTL_$(STEADY_LEVEL)) $(TB) tests/steady_power_tb.sv
 
 # The cell models stay out of the dump (tests/steady_power.vlt), and
