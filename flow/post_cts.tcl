@@ -21,7 +21,15 @@ if {[llength [info procs ::balance_clock_gates]]} {
 # BUFx2 chains for that ran past the resizer's buffer limit. The HB delay
 # cells are freed for this repair only.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing_helper
+# A level can raise the resizer's buffer limit (20% of its instances). The
+# top's hold repair into the tiles reached it at 7,007 buffers (RSZ-0060) on
+# the views of release 1.1's tile, whose later stage clocks ask more hold of
+# their inputs.
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 

@@ -73,6 +73,7 @@ export SKIP_REPORT_METRICS = 1
 # POST_CTS_TCL, after the SDC is read again on the tree.
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export HOLD_BUFFER_PERCENT = 40
 export FLOW_SDC = $(REPO_DIR)/constraints/vcn.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
