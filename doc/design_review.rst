@@ -176,8 +176,11 @@ release run.
        flops' mean arrival, since the builder balanced the trees before the
        gates were moved.
        The tile's skew at SS must be within 50 ps before the top is rebuilt.
-     - not yet covered; ``make -C flow tile-clock-report`` on the routed
-       tile and ``top-clock-report`` on the rebuilt top
+     - Met for the tile in run r23 (commit 1c52b28): ``make -C flow
+       tile-clock-report`` on the routed, signed-off tile gives 36.0 ps at
+       SS and 20.4 ps at FF, with the stage gate delays of R21 and the bank
+       gates still 12 to 21 per tap. ``top-clock-report`` on a rebuilt top
+       is run r24
    * - R16
      - The move finds the pointer tree by the builder's names
        (``clkbuf*clk_regs*``) and checks only that one tap exists. If the

@@ -261,6 +261,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0 (router)
      - -
      - r22_top_trunk_routed.rst
+   * - r23
+     - 1c52b28
+     - both
+     - release 1.1 run: tile SIGNOFF PASS (skew 36.0 ps at SS), top stopped in its tree step (RSZ-0060)
+     - +4.16 (tile)
+     - 0
+     - +7.45 (tile, FF)
+     - 0
+     - 0
+     - 3,822 (tile)
+     - r23_release_1_1.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written
