@@ -16,70 +16,65 @@ spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r18).*
 
 ## Status
 
-Both levels read SIGNOFF PASS, and every project check passed, in run r18
+The latest release is 1.0, commit 240f4c8, with run r18
 (`runs/r18_clean_signoff.rst`): one `make signoff JOBS=8` in a fresh clone
-with an empty `build/`, 3 h 13 min, exit status 0. Its flow ran at commit
-23cbdae and its sign-off runs and project checks at commit b87ea00, which
-removes only the pending row of the tile's VDD drop (the clone was
-fast-forwarded to it while the top's flow ran, after `signoff --only ir` on
-the routed tile showed that row had nothing left to fail). The commits after
-b87ea00 up to 240f4c8 change only documents, the run's pictures and
-`runs/signoff.csv`, which that run wrote with `--record`, and one rewrite of
-`flow/tile/pdn.tcl` (commit 3285cf5) that puts both strap offsets through one
-procedure; the rebuilt floorplan's supply shapes are identical to r18's.
+with an empty `build/`, 3 h 13 min, exit status 0, both levels SIGNOFF PASS
+and every project check passed. Its flow ran at commit 23cbdae and its
+sign-off runs and project checks at commit b87ea00, which removes only the
+pending row of the tile's VDD drop (the clone was fast-forwarded to it while
+the top's flow ran). The commits after b87ea00 up to 240f4c8 change only
+documents, the run's pictures, `runs/signoff.csv` and one rewrite of
+`flow/tile/pdn.tcl` (commit 3285cf5) whose supply shapes are identical to
+r18's. Release 1.0's commit builds as it is.
 
 A release is a commit whose one clean `make signoff` passed at both levels,
 and it is named by that commit, because a git tag does not travel with a
-clone. Release 1.0 is commit 240f4c8, with r18 as its run. Run r17
-(`runs/r17_release.rst`) left the tile SIGNOFF OPEN on its VDD drop (0.520%)
-and the top on `levels`, so its commit is not a release. The only open item
-in release 1.0 is the nine-cycle forward bound, which is a listed miss in
-`signoff/pending` and is not a sign-off check. The table below gives release
-1.0's figures.
+clone. Run r17 left the tile SIGNOFF OPEN and the top on `levels`, so its
+commit is not a release.
 
-Release 1.1, which rebuilds the clock trees of both levels for their loads
-with the RTL frozen, is in progress and has no clean run yet, so the head of
-`main` is not a release. The tile's new tree landed at commit f3a4787: no
-tree on the 128 bank entry gates, which drive their eight flops directly and
-hang one level above the leaves of the ungated tree, BUFx4 to BUFx12 sized
-for their loads, no dummy loads, and a double-width, double-spacing routing
-rule on the clock nets above the flops (run r21, `runs/r21_tile_clock_tree.rst`).
-Built on r18's placement it has 153 leaf and 62 other tree buffers and 4 delay
-buffers, against 335, 460 and 18 with 284 dummy loads, and its clock tree cells draw 2.73 mW
-against 5.59 mW in sign-off's power on the power virus (tile 26.03 mW against
-28.87 mW, `clock_power_mw` 2.91 mW against 5.71 mW, static drop 0.293%
-against 0.284%). Its skew at SS is 58.1 ps after
-the tree, 58.6 ps at global route with the routing rule in effect, and 58.9
-ps routed and extracted (r18 67.4 ps), with insertion 248.1 to 345.2 ps and
-setup +6.2 ps in the flow's final report, against the release's target of 50
-ps, so that target is missed so far. `make signoff` at the head builds this
-tree and the top trunk of run r20, neither of which has been signed off;
-release 1.0 is rebuilt from commit 240f4c8.
+Release 1.1 rebuilds the clock trees of both levels for their loads with the
+RTL frozen, and has no release commit yet. Its run r23
+(`runs/r23_release_1_1.rst`, a fresh clone at commit 1c52b28) signed off the
+tile and stopped in the top's tree step, where the hold repair into the new
+tile's views reached the resizer's buffer limit (RSZ-0060). Commit fb4f5f9
+raises that limit for the top; run r24 builds the top on r23's signed-off
+tile (in progress at this commit, no figure yet). In the tile the 128 bank entry gates drive their eight
+flops directly and hang one level above the leaves of the ungated tree, ten
+of the eleven stage gates get BUFx2 delays ahead of their clock pins, the
+tree uses BUFx4 to BUFx12 with no dummy loads, and the clock nets above the
+flops route under double spacing. At the top the nine trunk nets run on M6
+under their own rule, and the spine's tap sits at the root with its delays
+aimed at the routed trunk. The table gives release 1.0's figures and those
+of the release 1.1 runs, which are not a release.
 
-| target | limit | measured (r18) |
-|---|---|---|
-| sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed |
-| sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed |
-| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 (bench run `test=mixed`) |
-| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.869 groups per cycle, depth 6 (model, r19), open |
-| tile setup and hold at sign-off | 0 | setup +6.90 ps (SS), hold +6.11 ps (FF) |
-| top setup and hold at sign-off | 0 | setup +6.2 ps (SS), hold +10.3 ps (FF) |
-| flat timing | 0 | setup +15.4 ps (SS), hold +3.9 ps (FF), on a register-file data input into `u_tile0` |
-| tile outline (goal) | at most 8,260 um2 | 78.192 x 105.57 um, 8,254.7 um2 |
-| top outline (goal) | at most 89,400 um2 | 750.06 x 119.07 um, 89,309.6 um2 |
-| tile utilization | 52% routed | 51.58% with taps (51.08% without) |
-| channels | at most 10 um | 3.996 um (end margins 20.9 um) |
-| SLVT share | at most 25% | tile 0.7%, top 0.7% |
-| tile insertion delay, skew | 590 ps, 100 ps | 231.3 to 338.4 ps, 67.4 ps at SS |
-| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 540.6 ps, 93.4 ps; `axi_clk` 454.5 to 514.4 ps, 1.9 ps (SS, through the tile views) |
-| static IR drop, tile | 0.5% | VDD 0.284%, VSS 0.284% at 28.9 mW |
-| static IR drop, top | 2.0% | VDD 1.68%, VSS 1.82% at 255.9 mW |
-| IR drop per instance, sum of the levels | 2.5% | 2.106% (VSS, `u_tile1`) |
-| IR drop per instance, flat, 1.0 times power | 2.5% | worst VSS 1.986% (`u_tile1`), VDD 1.693% (`u_tile2`) |
-| IR drop per instance, flat, 1.2 times power | 3% | worst VSS 2.383% (`u_tile1`), VDD 2.032% (`u_tile2`) at 307.0 mW, along the north edge 45 to 53 um from the nearest VSS bump |
-| scan | every chain flushed | tile 8 chains of 580, top 72 chains, 836 cycles |
-| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100%; passed again in r18 |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r18 |
+| target | limit | release 1.0 (240f4c8, r18) | release 1.1 runs (r23 tile at 1c52b28, r24 top), not a release |
+|---|---|---|---|
+| sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | SIGNOFF PASS, 26 checks passed (r23) |
+| sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not run (r23 stopped in the top's flow) |
+| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 (bench run `test=mixed`) | 0.934 (r23, tile sign-off's bench) |
+| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.869 groups per cycle, depth 6 (model, r19), open | 15 (bench, r23); open |
+| tile setup and hold at sign-off | 0 | setup +6.90 ps (SS), hold +6.11 ps (FF) | setup +4.16 ps (SS), hold +7.45 ps (FF) (r23) |
+| top setup and hold at sign-off | 0 | setup +6.2 ps (SS), hold +10.3 ps (FF) | not run |
+| flat timing | 0 | setup +15.4 ps (SS), hold +3.9 ps (FF), on a register-file data input into `u_tile0` | not run |
+| tile outline (goal) | at most 8,260 um2 | 78.192 x 105.57 um, 8,254.7 um2 | 78.192 x 105.57 um, 8,254.7 um2 (r23) |
+| top outline (goal) | at most 89,400 um2 | 750.06 x 119.07 um, 89,309.6 um2 | 750.06 x 119.07 um, 89,309.6 um2 (same floorplan) |
+| tile utilization | 52% routed | 51.58% with taps (51.08% without) | 49.10% with taps (48.61% without) (r23) |
+| channels | at most 10 um | 3.996 um (end margins 20.9 um) | not run |
+| SLVT share | at most 25% | tile 0.7%, top 0.7% | tile 0.2% (r23), top not run |
+| tile insertion delay, skew | 590 ps, 100 ps | 231.3 to 338.4 ps, 67.4 ps at SS | 254.5 to 330.5 ps, 36.0 ps at SS; 20.4 ps at FF (r23; target 50 ps) |
+| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 540.6 ps, 93.4 ps; `axi_clk` 454.5 to 514.4 ps, 1.9 ps (SS, through the tile views) | not run on release 1.1's tile; 69.0 ps at SS on r21's tile (r22) |
+| static IR drop, tile | 0.5% | VDD 0.284%, VSS 0.284% at 28.9 mW | 0.290% at 26.0 mW (r23) |
+| static IR drop, top | 2.0% | VDD 1.68%, VSS 1.82% at 255.9 mW | not run |
+| IR drop per instance, sum of the levels | 2.5% | 2.106% (VSS, `u_tile1`) | not run |
+| IR drop per instance, flat, 1.0 times power | 2.5% | worst VSS 1.986% (`u_tile1`), VDD 1.693% (`u_tile2`) | not run |
+| IR drop per instance, flat, 1.2 times power | 3% | worst VSS 2.383% (`u_tile1`), VDD 2.032% (`u_tile2`) at 307.0 mW, along the north edge 45 to 53 um from the nearest VSS bump | not run |
+| scan | every chain flushed | tile 8 chains of 580, top 72 chains, 836 cycles | tile 8 chains of 580 flushed (r23); top not run |
+| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100%; passed again in r18 | tile 100% and 100% (r23) |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r18 | tile 100% and 100% of the drawn mutants (r23) |
+| tile clock tree cells (power virus, TT) | at least 30% below 5.59 mW (release target) | 5.59 mW, 1,097 cells | 2.70 mW, 232 cells, 52% less (r23) |
+| tile `clock_power_mw`, power | - | 5.71 mW, 28.87 mW | 2.87 mW, 25.98 mW (r23) |
+| trunk's nine sinks, routed, before any ECO | within 10 ps (release target) | 43.3 ps (SS), 36.9 ps (FF) | 3.8 ps (SS), 2.8 ps (FF) on r21's tile views (r22) |
+| block power (power virus, TT) | at least 4% below 255.86 mW (release target) | 255.86 mW | not run |
 
 Figures of earlier runs are in the run table (`runs/index.rst`), and
 `runs/signoff.csv` holds r18's figures, recorded by `signoff run --record`.
@@ -116,37 +111,30 @@ Open, listed in `signoff/pending`:
   but reach at most 0.6402 groups per cycle at depth 4 and 0.8690 at depth 6
   in the reference model (the plan, section Forward latency).
 
-Open for release 1.1, with the run that gave the figure (the two missed
-clock targets are listed in `signoff/pending` as `tile_clock_skew` and
-`trunk_sink_spread`):
+Open for release 1.1, with the run that gave each figure:
 
-- tile clock skew at SS at most 50 ps: 58.9 ps routed (r21, routed without
-  the routing rule in effect), limited by the spread between the stage gates' own trees and
-  the unequal load of the eight nets that carry the bank gates;
-- tile clock tree cells at least 30% below r18's 5.59 mW: 2.73 mW (51%
-  less) in sign-off's power on the routed tile after its hold ECO, and the
-  tile's power-virus power 26.03 mW against 28.87 mW (r21); this is met for
-  the tile but not yet in a release run;
-- the top trunk under a routing rule, with the nine sinks within 10 ps before
-  any ECO and the top's skew at most 75 ps: the trunk now runs on wide M6
-  under its own rule with the spine's tap at the root (commits 21ddec1 and
-  cdaad38, run r20, `runs/r20_top_trunk.rst`). Routed and extracted before
-  any ECO, on views of the tile after its tree, the eight tile pins are 6.2
-  ps apart at SS and 5.6 ps at FF (r18 43.3 and 36.9 ps), but the spine is
-  30 to 37 ps late, so the nine sinks are 36.7 and 22.5 ps apart. The east
-  half net left 24 um of M6 for M4 in detailed routing. That database could
-  not go to sign-off (trunk buffers in the wrong row orientation, fixed in
-  cdaad38 but not rerun), and the top's skew was not measured;
-- the block's power-virus power at least 4% below 255.86 mW, the steady-window
-  power measured on the routed top, and one clean `make signoff` of the
-  release.
+- one clean `make signoff` of the release: r23 stopped in the top's tree
+  step (RSZ-0060); no release commit yet;
+- the trunk's nine sinks within 10 ps before any ECO (`trunk_sink_spread` in
+  `signoff/pending`): 3.8 ps at SS and 2.8 ps at FF on r21's tile views
+  (r22, not a release run); not yet measured on release 1.1's tile;
+- the top's `clk` skew at most 75 ps and its insertion: 69.0 ps at SS on
+  r21's tile (r22); not yet measured on release 1.1's tile;
+- the block's power-virus power at least 4% below 255.86 mW: not run; eight tiles at r23's 25.98 mW would save about 23 mW, an estimate only;
+- `make ir-virus` at 1.2 times the larger of the steady-window and the
+  whole-run power: `make steady-power` measured 226.71 mW over the bench's
+  window against 223.04 mW over the whole run (ratio 1.0164) on r22's top, so
+  ir-virus would apply 1.2197. It is not wired into `make ir-virus` or `make
+  signoff` yet (commit 89e947e), and it was not run on release 1.0's
+  databases, which no longer exist;
+- the tile's setup at SS, 2.74 ps below r18's on a `bcast_in` to `bcast_out`
+  feedthrough (r23), with its cause not traced.
 
-Margins against r09 (tile) and r13 (top): the tile gained 0.55 ps of setup
-and 3.41 ps of hold, and both levels' drops are lower. The top keeps 0.2 ps
-less setup and 0.1 ps less hold than r13, from the new placement (its worst
-paths are a lane operand output and a spine scan shift path). The top's
-`clk` skew at SS is 93.4 ps (r13 95.2, r17 88.6): the inner west pair of
-tiles is still 15.6 ps after the outer east pair after the trunk ECO.
+Met for the tile in r23 (commit 1c52b28, tile SIGNOFF PASS): skew at SS 36.0
+ps routed against 50 ps (r18 67.4 ps), with routing adding 2.0 ps to the
+built tree (r18 19.8 ps); clock tree cells 2.70 mW against 5.59 mW (52%
+less); the tile's power 25.98 mW against 28.87 mW; utilization 49.10%
+against 51.58%; hold +7.45 ps against +6.11 ps.
 
 Known weaknesses:
 
@@ -158,15 +146,14 @@ Known weaknesses:
   from the design, which shows no settings at its ports.
 - Sign-off's power averages the power-virus run from time zero, reset and
   drain included, not over the bench's steady window (209.6 to 3023.6 ns).
-  The window's mean power is at most 1.092 times the figure used; it was not
-  measured.
+  `make steady-power` measured the window at 1.0164 times the whole run on
+  r22's top (226.71 against 223.04 mW, its own analysis at TT); `make
+  ir-virus` still applies 1.2 times sign-off's whole-run power.
 - The flat IR runs give every tile copy the cell powers of the one tile run,
   and leave out the package and the decap; they are static only.
-- In release 1.0 the tile's own clock spread (107 ps of insertion range at
-  SS in r18) came from its 128 per-entry bank gates, each with two levels of
-  BUFx12 and delay buffers above them. The new tree (r21) moves the bank gates
-  after the builder has balanced its trees, so the builder never sees the
-  load they add to the eight nets that carry them.
+- The tile's bank gates are moved after the builder has balanced its trees,
+  so the builder never sees the load they add to the eight nets that carry
+  them; the stage gate delays are set after the move (r23).
 - The trunk ECO only speeds buffers up (SLVT twins), so it stops where the
   buffers on the latest sink's path also move the spine. It left the nine
   sinks 21.0 ps apart at SS and 26.4 ps at FF (r18; r17 15.2 and 18.0 ps),
@@ -188,9 +175,17 @@ Known weaknesses:
   wrote. `make signoff` now names the run (`SIGNOFF_RUN`) and that file, and
   the manifest fails on any other change to the checkout; no full run has
   used this yet.
-- The flow-only hold uncertainty of 20 ps on the tiles' clock pins
-  (`constraints/vcn.sdc`) rests on run r12, where hold repaired to +12 ps on
-  global-route wires read -0.9 ps once extracted.
+- The flow-only hold uncertainty on the tiles' clock pins is 34 ps
+  (`constraints/vcn.sdc`), sized from r12's and r20's shifts between global
+  route and extraction. With release 1.1's tile it asks the top's repair for
+  more than 7,000 hold buffers (r23), and whether 34 ps is more than sign-off
+  needs has not been measured.
+- The stage gates' delays are chosen gate by gate, not along the pipeline
+  (review row R21), and the bank gates are still 12 to 21 per tap (R16).
+  The later stage clocks raise the hold that the tile's inputs ask of the
+  top (r23).
+- The spine's delay step is about 12 ps at SS, so its aim is met only to
+  within half a step (r23: 4.9 ps early at SS, 9.9 ps at FF).
 
 RTL freeze: the RTL is frozen at commit 0883505, the last commit that changed
 `rtl/`. Any later RTL change needs a reason from a report, a review or a
@@ -253,9 +248,10 @@ needs has failed. Each step writes its own log under `build/logs/signoff`,
 and the target fails at the end, naming every step that failed or could not
 run. The view manifest names the run (`SIGNOFF_RUN`, by default its start
 time) and accepts `runs/signoff.csv` as the only change to the checkout. Run
-r18 took 3 h 13 min with every step in turn. The side-by-side order has been
-tried only with `make -n signoff` and with stand-ins for every tool, not in a
-full run. The project's checks of the results are:
+r18 took 3 h 13 min with every step in turn. In r23 the side-by-side order
+ran the tile's flow (1 h 29 min), then its sign-off and checks beside the
+top's flow, which stopped in its tree step; the later steps have not yet run
+side by side. The project's checks of the results are:
 
 | target | check |
 |---|---|
@@ -264,6 +260,7 @@ full run. The project's checks of the results are:
 | `make ir-flat`, `ir-flat-bad-input` | the flat IR run of the plan's Power grid section: every tile copy's cells and grid under the top mesh, power-virus currents, each instance held to 2.5% and drawn |
 | `make activity`, `activity-bad-input` | checks that sign-off's power-virus tables belong to the databases and to each other, and prints the switch flips and the power of each level |
 | `make ir-virus`, `ir-virus-bad-input` | the flat IR run at 1.2 times the power-virus power against 3% per rail, with the cells under each instance's worst node |
+| `make steady-power`, `steady-power-bad-input` | the power virus's power over the bench's steady window and over the whole run, by its own gate-level simulation and OpenSTA at TT on the routed netlists; not yet read by `ir-virus` |
 | `make ir-map`, `ir-map-bad-input` | adds the top's drop at each tile instance to the tile's own map and holds the sum to 2.5% |
 | `make -C flow tile-figures`, `top-figures`, `figures-bad-input` | utilization, SLVT share and channel widths |
 | `make -C flow tile-clock-report`, `top-clock-report`, `tile-clock-bad-input`, `top-clock-bad-input` | insertion delay and skew at every corner, the top's through the tile views |
