@@ -74,7 +74,7 @@ early: flow-ci
 #   tile sign-off, tile checks, top flow      5 + 4 + 6
 #   tile sign-off, top checks                 5 + 6
 #   top sign-off, top checks                  9 + 6
-#   IR checks, top checks                     4 + 6
+#   IR checks (steady power 4), top checks    4 + 6
 #   views                                     4
 SIGNOFF_LOGS := build/logs/signoff
 SIGNOFF_TILE_JOBS := 5
@@ -145,7 +145,7 @@ signoff-top-checks:
 	$(MAKE) -k scan-top flat-timing top-clock-report top-figures
 
 signoff-ir-checks:
-	$(MAKE) -k ir-map ir-flat ir-virus
+	$(MAKE) -k ir-map ir-flat steady-power ir-virus
 
 signoff-views:
 	$(MAKE) views VIEWS_RUN="$(SIGNOFF_RUN)" VIEWS_RECORDED=runs/signoff.csv

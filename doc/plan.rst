@@ -598,9 +598,11 @@ virus on the routed netlists of both levels in Verilator twice, dumping the
 activity of every netlist net once over the whole run and once over the bench's
 window, and OpenSTA computes the power of each at TT with the extracted
 parasitics of the top and of every tile instance. Its result fails when fewer
-than 95% of the nets are annotated from the dump. ``make ir-virus`` still
-scales sign-off's whole-run tables by 1.2 and does not read this result,
-because ``make signoff`` does not run ``make steady-power``.
+than 95% of the nets are annotated from the dump. ``make signoff`` runs it
+among the IR checks, and ``make ir-virus`` scales sign-off's whole-run tables
+by 1.2 times the larger of the steady and the whole-run power over the
+whole-run power of this analysis. On run r22's top the window drew 226.71 mW
+against 223.04 mW over the whole run, a factor of 1.2197.
 
 .. list-table:: Power-virus power at TT (run r18)
    :header-rows: 1

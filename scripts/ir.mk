@@ -120,7 +120,13 @@ ir-flat-bad-input:
 # tables of both levels, checked and copied by make activity, at 1.2 times
 # their power against 3% per rail. Each hot spot is named by the tile cells
 # around it. Everything is written under build/ir_virus.
-IR_VIRUS_SCALE ?= 1.2
+# Sign-off's tables average the whole run, reset and ramp included, so the
+# factor is 1.2 times the larger of the steady-window and whole-run power of
+# make steady-power on the top, over its whole-run power. A missing or
+# failed steady-power result, or one of the tile alone, fails ir-virus.
+IR_VIRUS_STEADY ?= build/steady_power/steady_power.txt
+IR_VIRUS_STEADY_SCALE = $(IR_PYTHON) scripts/steady_power.py --result $(IR_VIRUS_STEADY) scale --margin 1.2 --level vcn
+IR_VIRUS_SCALE ?= $(shell $(IR_VIRUS_STEADY_SCALE) 2> /dev/null)
 IR_VIRUS_LIMIT_PCT ?= 3.0
 IR_VIRUS_OUT ?= build/ir_virus
 IR_VIRUS_CELLS = $(IR_VIRUS_OUT)/tile_cells.tsv
@@ -130,18 +136,25 @@ ir-virus: ACTIVITY_OUT = $(IR_VIRUS_OUT)/activity
 ir-virus: ACTIVITY_SCALE = $(IR_VIRUS_SCALE)
 ir-virus: ACTIVITY_TOP_DB = $(IR_FLAT_TOP_DB)
 ir-virus: ACTIVITY_TILE_DB = $(IR_FLAT_TILE_DB)
-ir-virus: activity
+ir-virus: ir-virus-scale activity
 	mkdir -p $(IR_VIRUS_OUT)
 	TILE_CELLS_DB=$(IR_FLAT_TILE_DB) TILE_CELLS_OUT=$(IR_VIRUS_CELLS) openroad -no_splash -no_init -threads 1 \
 	  -exit scripts/tile_cells.tcl > $(IR_VIRUS_OUT)/tile_cells.log 2>&1
 	$(call ir_flat_run,$(IR_VIRUS_OUT),$(ACTIVITY_OUT)/vcn.tsv,$(ACTIVITY_OUT)/vcn_tile.tsv,$(IR_VIRUS_SCALE))
 	$(call ir_flat_map,$(IR_VIRUS_OUT),$(IR_VIRUS_OUT),$(IR_VIRUS_LIMIT_PCT),--name ir_virus --cells $(IR_VIRUS_CELLS))
 
+.PHONY: ir-virus-scale
+ir-virus-scale:
+	mkdir -p $(IR_VIRUS_OUT)
+	$(IR_VIRUS_STEADY_SCALE) > /dev/null
+	echo "power scale $(IR_VIRUS_SCALE), steady-power result $(IR_VIRUS_STEADY)" | tee $(IR_VIRUS_OUT)/scale.txt
+
 # BAD INPUT
 # Each case must fail with its own message: a limit below the result of the
 # last ir-virus run, a cell list with one row cut short by
-# tests/cases/ir_flat_short_row.sed, and a power scale that is no factor,
-# which stops the session before the databases are read.
+# tests/cases/ir_flat_short_row.sed, a power scale that is no factor,
+# which stops the session before the databases are read, and a steady-power
+# result turned to FAILED by tests/cases/ir_virus_steady_failed.sed.
 IR_VIRUS_BAD := $(IR_VIRUS_OUT)/bad
 
 ir-virus-bad-input:
@@ -163,3 +176,10 @@ ir-virus-bad-input:
 	$(call ir_flat_run,$(IR_VIRUS_BAD)/scale,$(IR_FLAT_TOP_POWER),$(IR_FLAT_TILE_POWER),1.2x)
 	! $(call ir_flat_map,$(IR_VIRUS_BAD)/scale,$(IR_VIRUS_BAD)/scale,$(IR_VIRUS_LIMIT_PCT),--name ir_virus) > /dev/null
 	grep -q "^FAILED: cannot run: power scale '1.2x' is not a factor$$" $(IR_VIRUS_BAD)/scale/ir_virus.txt
+
+	mkdir -p $(IR_VIRUS_BAD)/steady
+	sed -f tests/cases/ir_virus_steady_failed.sed $(IR_VIRUS_STEADY) > $(IR_VIRUS_BAD)/steady/steady_power.txt
+	! cmp -s $(IR_VIRUS_STEADY) $(IR_VIRUS_BAD)/steady/steady_power.txt
+	! $(MAKE) --no-print-directory ir-virus IR_VIRUS_STEADY=$(IR_VIRUS_BAD)/steady/steady_power.txt \
+	  > $(IR_VIRUS_BAD)/steady/make.log 2>&1
+	grep -q '^FAILED: steady power not usable: .*steady_power.txt: FAILED: ' $(IR_VIRUS_BAD)/steady/make.log

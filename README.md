@@ -123,10 +123,10 @@ Open for release 1.1, with the run that gave each figure:
 - the block's power-virus power at least 4% below 255.86 mW: not run; eight tiles at r23's 25.98 mW would save about 23 mW, an estimate only;
 - `make ir-virus` at 1.2 times the larger of the steady-window and the
   whole-run power: `make steady-power` measured 226.71 mW over the bench's
-  window against 223.04 mW over the whole run (ratio 1.0164) on r22's top, so
-  ir-virus would apply 1.2197. It is not wired into `make ir-virus` or `make
-  signoff` yet (commit 89e947e), and it was not run on release 1.0's
-  databases, which no longer exist;
+  window against 223.04 mW over the whole run (ratio 1.0164) on r22's top,
+  and `make ir-virus` applies 1.2197 from it there. Since commit @@WIRE@@
+  `make signoff` runs it before `ir-virus`, which no full run has done yet;
+  it was not run on release 1.0's databases, which no longer exist;
 - the tile's setup at SS, 2.74 ps below r18's on a `bcast_in` to `bcast_out`
   feedthrough (r23), with its cause not traced.
 
@@ -147,8 +147,8 @@ Known weaknesses:
 - Sign-off's power averages the power-virus run from time zero, reset and
   drain included, not over the bench's steady window (209.6 to 3023.6 ns).
   `make steady-power` measured the window at 1.0164 times the whole run on
-  r22's top (226.71 against 223.04 mW, its own analysis at TT); `make
-  ir-virus` still applies 1.2 times sign-off's whole-run power.
+  r22's top (226.71 against 223.04 mW, its own analysis at TT), and `make
+  ir-virus` scales sign-off's tables by 1.2 times the larger of the two.
 - The flat IR runs give every tile copy the cell powers of the one tile run,
   and leave out the package and the decap; they are static only.
 - The tile's bank gates are moved after the builder has balanced its trees,
@@ -260,7 +260,7 @@ side by side. The project's checks of the results are:
 | `make ir-flat`, `ir-flat-bad-input` | the flat IR run of the plan's Power grid section: every tile copy's cells and grid under the top mesh, power-virus currents, each instance held to 2.5% and drawn |
 | `make activity`, `activity-bad-input` | checks that sign-off's power-virus tables belong to the databases and to each other, and prints the switch flips and the power of each level |
 | `make ir-virus`, `ir-virus-bad-input` | the flat IR run at 1.2 times the power-virus power against 3% per rail, with the cells under each instance's worst node |
-| `make steady-power`, `steady-power-bad-input` | the power virus's power over the bench's steady window and over the whole run, by its own gate-level simulation and OpenSTA at TT on the routed netlists; not yet read by `ir-virus` |
+| `make steady-power`, `steady-power-bad-input` | the power virus's power over the bench's steady window and over the whole run, by its own gate-level simulation and OpenSTA at TT on the routed netlists; `ir-virus` takes its scale from it |
 | `make ir-map`, `ir-map-bad-input` | adds the top's drop at each tile instance to the tile's own map and holds the sum to 2.5% |
 | `make -C flow tile-figures`, `top-figures`, `figures-bad-input` | utilization, SLVT share and channel widths |
 | `make -C flow tile-clock-report`, `top-clock-report`, `tile-clock-bad-input`, `top-clock-bad-input` | insertion delay and skew at every corner, the top's through the tile views |
