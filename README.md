@@ -124,7 +124,7 @@ Open for release 1.1, with the run that gave each figure:
 - `make ir-virus` at 1.2 times the larger of the steady-window and the
   whole-run power: `make steady-power` measured 226.71 mW over the bench's
   window against 223.04 mW over the whole run (ratio 1.0164) on r22's top,
-  and `make ir-virus` applies 1.2197 from it there. Since commit @@WIRE@@
+  and `make ir-virus` applies 1.2197 from it there. Since commit eb96970
   `make signoff` runs it before `ir-virus`, which no full run has done yet;
   it was not run on release 1.0's databases, which no longer exist;
 - the tile's setup at SS, 2.74 ps below r18's on a `bcast_in` to `bcast_out`
