@@ -272,6 +272,17 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0
      - 3,822 (tile)
      - r23_release_1_1.rst
+   * - r24
+     - fb4f5f9
+     - vcn
+     - development top on r23's tile: nine trunk sinks 7.2 ps (SS) and 8.4 ps (FF) apart before any ECO
+     - +27.2 (flow)
+     - -
+     - +3.3 (FF, flow, before the ECO)
+     - 0
+     - 0 (router)
+     - -
+     - r24_top_release_tile.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written
