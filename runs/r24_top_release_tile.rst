@@ -70,8 +70,19 @@ ECO
 The trunk ECO began from setup +27.2 ps at SS and hold +3.3 ps at FF (the
 flow's constraints, with 34 ps of hold uncertainty on the tile pins).
 
-The ECO's result and the top's clock report were not in when this record
-was written.
+``make -C flow/top top-clock-report`` on the same database before the ECO
+(``CLOCK_STAGE=6_1_fill_routed``, its SPEF linked under that name)::
+
+    6_1_fill_routed, clk, 2840 clock pins, extracted
+    slow: insertion 417.5 to 496.1 ps, skew 54.2 ps, earliest u_ctrl/u_return.read_mask[22]$_DFFE_PP_/CLK, latest u_tile4/clk (max tile register)
+    typical: insertion 308.7 to 369.1 ps, skew 42.1 ps
+    fast: insertion 247.0 to 298.3 ps, skew 36.4 ps
+
+The top's ``clk`` skew at SS is 54.2 ps against the release's 75 ps and
+r18's 93.4 ps, and its insertion 417.5 to 496.1 ps against 590 ps. Most of
+it is the tile's own spread (36.0 ps in r23) and the east side's 6 ps. The
+ECO's result and ``axi_clk``'s figures were not in when this record was
+written.
 
 Not run
 -------

@@ -38,7 +38,7 @@ RTL frozen, and has no release commit yet. Its run r23
 tile and stopped in the top's tree step, where the hold repair into the new
 tile's views reached the resizer's buffer limit (RSZ-0060). Commit fb4f5f9
 raises that limit for the top; run r24 builds the top on r23's signed-off
-tile (in progress at this commit, no figure yet). In the tile the 128 bank entry gates drive their eight
+tile (`runs/r24_top_release_tile.rst`), routed without a violation, with the trunk's nine sinks 7.2 ps (SS) and 8.4 ps (FF) apart before any ECO; it was not signed off. In the tile the 128 bank entry gates drive their eight
 flops directly and hang one level above the leaves of the ungated tree, ten
 of the eleven stage gates get BUFx2 delays ahead of their clock pins, the
 tree uses BUFx4 to BUFx12 with no dummy loads, and the clock nets above the
@@ -62,7 +62,7 @@ of the release 1.1 runs, which are not a release.
 | channels | at most 10 um | 3.996 um (end margins 20.9 um) | not run |
 | SLVT share | at most 25% | tile 0.7%, top 0.7% | tile 0.2% (r23), top not run |
 | tile insertion delay, skew | 590 ps, 100 ps | 231.3 to 338.4 ps, 67.4 ps at SS | 254.5 to 330.5 ps, 36.0 ps at SS; 20.4 ps at FF (r23; target 50 ps) |
-| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 540.6 ps, 93.4 ps; `axi_clk` 454.5 to 514.4 ps, 1.9 ps (SS, through the tile views) | not run on release 1.1's tile; 69.0 ps at SS on r21's tile (r22) |
+| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 540.6 ps, 93.4 ps; `axi_clk` 454.5 to 514.4 ps, 1.9 ps (SS, through the tile views) | `clk` 417.5 to 496.1 ps, 54.2 ps at SS, 36.4 ps at FF, before the trunk ECO (r24, target 75 ps); `axi_clk` not run |
 | static IR drop, tile | 0.5% | VDD 0.284%, VSS 0.284% at 28.9 mW | 0.290% at 26.0 mW (r23) |
 | static IR drop, top | 2.0% | VDD 1.68%, VSS 1.82% at 255.9 mW | not run |
 | IR drop per instance, sum of the levels | 2.5% | 2.106% (VSS, `u_tile1`) | not run |
@@ -73,7 +73,7 @@ of the release 1.1 runs, which are not a release.
 | mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r18 | tile 100% and 100% of the drawn mutants (r23) |
 | tile clock tree cells (power virus, TT) | at least 30% below 5.59 mW (release target) | 5.59 mW, 1,097 cells | 2.70 mW, 232 cells, 52% less (r23) |
 | tile `clock_power_mw`, power | - | 5.71 mW, 28.87 mW | 2.87 mW, 25.98 mW (r23) |
-| trunk's nine sinks, routed, before any ECO | within 10 ps (release target) | 43.3 ps (SS), 36.9 ps (FF) | 3.8 ps (SS), 2.8 ps (FF) on r21's tile views (r22) |
+| trunk's nine sinks, routed, before any ECO | within 10 ps (release target) | 43.3 ps (SS), 36.9 ps (FF) | 7.2 ps (SS), 8.4 ps (FF) (r24); 3.8 and 2.8 ps on r21's tile (r22) |
 | block power (power virus, TT) | at least 4% below 255.86 mW (release target) | 255.86 mW | not run |
 
 Figures of earlier runs are in the run table (`runs/index.rst`), and
@@ -115,11 +115,12 @@ Open for release 1.1, with the run that gave each figure:
 
 - one clean `make signoff` of the release: r23 stopped in the top's tree
   step (RSZ-0060); no release commit yet;
-- the trunk's nine sinks within 10 ps before any ECO (`trunk_sink_spread` in
-  `signoff/pending`): 3.8 ps at SS and 2.8 ps at FF on r21's tile views
-  (r22, not a release run); not yet measured on release 1.1's tile;
+- the trunk's nine sinks within 10 ps before any ECO: met in development
+  runs, not yet in a release run (7.2 ps at SS and 8.4 ps at FF on release
+  1.1's tile, r24; 3.8 and 2.8 ps on r21's tile, r22);
 - the top's `clk` skew at most 75 ps and its insertion: 69.0 ps at SS on
-  r21's tile (r22); not yet measured on release 1.1's tile;
+  r21's tile (r22); on release 1.1's tile 54.2 ps at SS and 36.4 ps at FF, insertion 417.5
+  to 496.1 ps, before the trunk ECO (r24, not signed off);
 - the block's power-virus power at least 4% below 255.86 mW: not run; eight tiles at r23's 25.98 mW would save about 23 mW, an estimate only;
 - `make ir-virus` at 1.2 times the larger of the steady-window and the
   whole-run power: `make steady-power` measured 226.71 mW over the bench's
