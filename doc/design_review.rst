@@ -228,8 +228,11 @@ release run.
        r22 (flow of 87c8e64, full 38.5 and 31.3 ps, r21's views) put the
        nine sinks 3.8 ps (SS) and 2.8 ps (FF) apart before any ECO, the
        spine 2.3 ps late and 1.5 ps early against the tiles' mean pin.
-       The release run's ``make -C flow/top top-trunk-report`` on the
-       routed top before the ECO, not yet run
+       In r24 (release 1.1's tile) the spine's delays ended 4.9 ps (SS)
+       and 9.9 ps (FF) before their aim, a buffer step being about 12 ps at
+       SS, so the spine came out the earliest sink and the nine sinks 7.2
+       and 8.4 ps apart before the ECO (``make -C flow/top
+       top-trunk-report`` on the routed top)
    * - R19
      - ``axi_clk`` keeps the estimate's target, but r20 measured the part of
        the error that lies in the trunk. Its tile pins came about 52 ps (SS)

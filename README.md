@@ -45,7 +45,8 @@ tree uses BUFx4 to BUFx12 with no dummy loads, and the clock nets above the
 flops route under double spacing. At the top the nine trunk nets run on M6
 under their own rule, and the spine's tap sits at the root with its delays
 aimed at the routed trunk. The table gives release 1.0's figures and those
-of the release 1.1 runs, which are not a release.
+of the release 1.1 runs, which are not a release; each figure names its
+run, and the runs' commits are in the column's heading and `runs/index.rst`.
 
 | target | limit | release 1.0 (240f4c8, r18) | release 1.1 runs (r23 tile at 1c52b28, r24 top), not a release |
 |---|---|---|---|
@@ -178,9 +179,10 @@ Known weaknesses:
   used this yet.
 - The flow-only hold uncertainty on the tiles' clock pins is 34 ps
   (`constraints/vcn.sdc`), sized from r12's and r20's shifts between global
-  route and extraction. With release 1.1's tile it asks the top's repair for
-  more than 7,000 hold buffers (r23), and whether 34 ps is more than sign-off
-  needs has not been measured.
+  route and extraction. With release 1.1's tile the top's repair inserted
+  11,013 hold buffers after the tree (r24; 6,727 on r21's tile with 20 ps
+  in r22), and whether 34 ps is more than sign-off needs has not been
+  measured.
 - The stage gates' delays are chosen gate by gate, not along the pipeline
   (review row R21), and the bank gates are still 12 to 21 per tap (R16).
   The later stage clocks raise the hold that the tile's inputs ask of the
