@@ -80,9 +80,12 @@ flow's constraints, with 34 ps of hold uncertainty on the tile pins).
 
 The top's ``clk`` skew at SS is 54.2 ps against the release's 75 ps and
 r18's 93.4 ps, and its insertion 417.5 to 496.1 ps against 590 ps. Most of
-it is the tile's own spread (36.0 ps in r23) and the east side's 6 ps. The
-ECO's result and ``axi_clk``'s figures were not in when this record was
-written.
+it is the tile's own spread (36.0 ps in r23) and the east side's 6 ps.
+
+The ECO's first swap put the east half buffer on SLVT, which brought the
+east side back (``clk_trunk_east_half to SLVT: deviation at SS and FF 5.7 to
+2.6 ps``). The ECO had not ended when this record was written, so its final
+figures, ``axi_clk``'s and the top's skew after it are not given.
 
 Not run
 -------
