@@ -23,8 +23,9 @@ module vcn_arbiter (
   logic ready1;
   logic priority1;
 
-  // The ready registers are gated by both reset synchronizers so that no
-  // transfer completes on the edge where a reset begins.
+  // The readies are gated by the core reset at once and by a copy of the AXI
+  // reset registered on clk, so that no transfer completes on the edge where
+  // a core reset begins and the AXI reset stops them only at a clk edge.
   assign iss0_ready = ready0 && allow;
   assign iss1_ready = ready1 && allow;
   assign accept0 = iss0_valid && iss0_ready;

@@ -58,9 +58,10 @@ module vcn_ctrl
 );
 
   // RESETS
-  // Both synchronizer outputs gate the ready outputs directly. The core reset
-  // reaches the tiles two register stages later, and the issue readies wait
-  // for the first of those stages, so the first transfer meets running tiles.
+  // Each synchronizer output gates its own domain's readies directly. The
+  // core reset reaches the tiles two register stages later, and the issue
+  // readies wait for the first of those stages, so the first transfer meets
+  // running tiles.
   logic core_rst_n;
   logic axi_rst_sync_n;
   logic core_rst;
@@ -102,6 +103,21 @@ module vcn_ctrl
     bc_rst <= rst_delay;
   end
 
+  // The other domain's reset holds a side's readies only from an edge of the
+  // side's own clock. Gated by that reset without a clock, a ready and the
+  // registers behind it would see its fall at different times in the cycle
+  // and split a transfer.
+  logic axi_rst_clk;     // AXI reset registered on clk
+  logic core_rst_axi;    // core reset registered on axi_clk
+
+  always_ff @(posedge clk) begin
+    axi_rst_clk <= axi_rst;
+  end
+
+  always_ff @(posedge axi_clk) begin
+    core_rst_axi <= !core_rst_axi_n;
+  end
+
   // POLICY AND COUNTERS
   logic        rotate;
   logic        port0_first;
@@ -113,7 +129,7 @@ module vcn_ctrl
   vcn_axi_slave u_axi (
     .clk            (axi_clk),
     .rst            (axi_rst),
-    .allow          (axi_rst_sync_n && core_rst_axi_n),
+    .allow          (axi_rst_sync_n && !core_rst_axi),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -151,8 +167,8 @@ module vcn_ctrl
   vcn_arbiter u_arbiter (
     .clk          (clk),
     .rst          (core_rst),
-    .allow        (core_rst_n && axi_rst_sync_n),
-    .block        (rst_delay || axi_rst),
+    .allow        (core_rst_n && !axi_rst_clk),
+    .block        (rst_delay || axi_rst_clk),
     .port0_first  (port0_first),
     .hold_next    (hold_next),
     .full_next    (fifo_full_next),
@@ -357,31 +373,34 @@ module vcn_ctrl
   );
 
   // COUNTERS
+  // The counters clear two edges after the core reset, so that a read which
+  // the AXI side still accepts after rst_n falls returns the counts from
+  // before it.
   vcn_counter u_groups_port0 (
     .clk      (clk),
-    .rst      (core_rst),
+    .rst      (bc_rst),
     .event_in (accept0),
     .value    (groups_port0)
   );
 
   vcn_counter u_groups_port1 (
     .clk      (clk),
-    .rst      (core_rst),
+    .rst      (bc_rst),
     .event_in (accept1),
     .value    (groups_port1)
   );
 
   vcn_counter u_stall_staging (
     .clk      (clk),
-    .rst      (core_rst),
+    .rst      (bc_rst),
     .event_in (hold),
     .value    (stall_staging)
   );
 
   vcn_counter u_stall_tag_fifo (
     .clk      (clk),
-    .rst      (core_rst),
-    .event_in (fifo_blocked && (iss0_valid || iss1_valid)),
+    .rst      (bc_rst),
+    .event_in (fifo_blocked && (iss0_valid || iss1_valid) && !axi_rst_clk),
     .value    (stall_tag_fifo)
   );
 
