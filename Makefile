@@ -23,7 +23,7 @@ include scripts/steady_power.mk
 include scripts/views.mk
 
 # CI
-ci: model xprop bench flow-ci early
+ci: model xprop bench flow-ci early views-sdc-bad-input
 
 # REFERENCE MODEL
 model:

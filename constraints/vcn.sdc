@@ -81,16 +81,18 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 
 # Both resets are asynchronous outside the block. Each clears its synchronizer
-# without a clock, and the synchronizer output gates the ready outputs at once.
-# A reset that falls one period of the ready's clock before an edge must have
-# cleared the readies by that edge, output budget included (OpenSTA subtracts
-# the output delay from the bound).
+# without a clock, and the synchronizer output gates its own domain's readies
+# at once. A reset that falls one period of the ready's clock before an edge
+# must have cleared the readies by that edge, output budget included (OpenSTA
+# subtracts the output delay from the bound).
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1875 -from [get_ports axi_rst_n]
-# The AXI readies also wait for the core reset, and the issue readies for the
-# AXI reset, so each cross path gets the period of the ready's own clock.
-set_max_delay -ignore_clock_latency 1875 -from [get_ports rst_n] -to [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
-set_max_delay -ignore_clock_latency 937.5 -from [get_ports axi_rst_n] -to [get_ports {iss0_ready iss1_ready}]
+# The other domain's readies see a reset only through a copy registered on
+# their own clock. An AXI reset that falls one clk period before an edge must
+# reach the issue side's copy by that edge, so that the issue readies fall at
+# the first or second clk edge after it. The core reset's copy on axi_clk has
+# the 937.5 ps bound above.
+set_max_delay -ignore_clock_latency 937.5 -from [get_ports axi_rst_n] -to [get_clocks clk]
 # Reset assertion is asynchronous, so it has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 

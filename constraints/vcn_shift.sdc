@@ -12,8 +12,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Shift mode: scan_en high, every clock gate open
+# Shift mode: scan_en high
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every clock gate's own test enable held low instead. OpenSTA
+# passes no clock edge through an ICG cell whose SE is at 1, which would leave
+# every flop behind a gate untimed. With SE at 0 the clock passes on ENA.
+foreach cell [get_cells -quiet -hierarchical *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set_case_analysis 0 [get_pins [get_full_name $cell]/SE]
+  }
+}
 # Shift mode: the resets come straight from the ports, past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

@@ -372,19 +372,6 @@ foreach {kind text} {bare "nets without parasitics" partial "nets with parasitic
 unset -nocomplain ::env(FLOW_FREE_SCAN)
 set ::clock_tree_built 1
 
-# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1, so
-# in shift mode every register behind a clock gate would go untimed. The
-# gates' SE pins are held at 0 instead, which leaves the clock passing through
-# them on ENA. In functional mode they are at 0 already.
-set gate_enables {}
-foreach pin [get_pins -quiet -hierarchical */SE] {
-  if {[string match ICG* [get_property [$pin instance] ref_name]]} {
-    lappend gate_enables $pin
-  }
-}
-if {[llength $gate_enables]} {
-  set_case_analysis 0 $gate_enables
-}
 foreach sdc $::env(FLAT_SDC) {
   if {[catch {source $sdc} message]} {
     fail "$sdc not read: [lindex [split $message \n] 0]"

@@ -19,7 +19,7 @@ VIEWS_THREADS ?= 4
 VIEWS_RUN ?=
 VIEWS_RECORDED ?=
 
-.PHONY: views views-manifest views-bad-input
+.PHONY: views views-manifest views-bad-input views-sdc views-sdc-bad-input
 
 # INPUTS BY LEVEL
 # The GDS, netlist and SPEF of a level lie beside its database, as the flow
@@ -77,7 +77,7 @@ VIEWS_INPUTS = $(VIEWS_DB_vcn) $(VIEWS_DB_vcn_tile) $(call views_beside,vcn_tile
 # levels' flow configurations use (flat_platform_list of flat.mk) and the
 # tile's view of that corner. The SDC is the flow's functional one without
 # its driving cell, which write_timing_model would count into every arc, and
-# without the 12 ps of hold margin that the flow adds into the tiles.
+# without the hold margin that the flow alone adds into the tiles.
 VIEWS_LIBS_slow = $(call flat_platform_list,WC_NLDM_LIB_FILES)
 VIEWS_LIBS_typical = $(call flat_platform_list,TC_NLDM_LIB_FILES)
 VIEWS_LIBS_fast = $(call flat_platform_list,BC_NLDM_LIB_FILES)
@@ -108,9 +108,7 @@ views:
 	  > $(VIEWS_WORK)/gds.txt; status=$$?; cat $(VIEWS_WORK)/gds.txt; exit $$status
 	@for pair in $(VIEWS_COPIES); do cp $${pair#*=} $(VIEWS_OUT)/$${pair%%=*} || exit 1; done
 
-	sed -e '/^set_driving_cell/d' -e '/set_clock_uncertainty -hold 20 \[get_pins u_tile\*\/clk\]/d' \
-	  constraints/vcn.sdc > $(VIEWS_WORK)/vcn_views.sdc
-	! grep -q 'set_driving_cell\|get_pins u_tile' $(VIEWS_WORK)/vcn_views.sdc
+	$(VIEWS_MAKE) views-sdc VIEWS_SDC_OUT=$(VIEWS_WORK)/vcn_views.sdc
 	$(call views_liberty,slow,lef)
 	$(call views_liberty,typical)
 	$(call views_liberty,fast)
@@ -118,6 +116,29 @@ views:
 	$(VIEWS_PYTHON) scripts/views.py timing --out $(VIEWS_OUT)/timing/summary.txt \
 	  $(addprefix $(VIEWS_OUT)/,$(filter timing/%,$(foreach pair,$(VIEWS_COPIES),$(firstword $(subst =, ,$(pair))))))
 	$(VIEWS_MAKE) views-manifest
+
+# TOP SDC FOR THE VIEWS
+# Lines go by what they set, whatever their values: the driving cell and any
+# clock uncertainty on the tiles' clock pins. Any line left that names either
+# fails the step.
+VIEWS_SDC_IN ?= constraints/vcn.sdc
+VIEWS_SDC_OUT ?= $(VIEWS_WORK)/vcn_views.sdc
+
+views-sdc:
+	mkdir -p $(dir $(VIEWS_SDC_OUT))
+	sed -e '/^ *set_driving_cell /d' -e '/^ *set_clock_uncertainty .*\[get_pins u_tile\*\/clk\]$$/d' \
+	  $(VIEWS_SDC_IN) > $(VIEWS_SDC_OUT)
+	@if grep -n 'set_driving_cell\|get_pins u_tile' $(VIEWS_SDC_OUT); then \
+	  echo "FAILED: $(VIEWS_SDC_OUT) keeps a driving cell or a tile clock pin"; exit 1; fi
+
+# The guard must stop an SDC whose tile pin line the filter does not know.
+views-sdc-bad-input:
+	mkdir -p $(VIEWS_OUT)/bad_sdc
+	sed -f tests/cases/views_tile_pin.sed constraints/vcn.sdc > $(VIEWS_OUT)/bad_sdc/vcn.sdc
+	! $(VIEWS_MAKE) views-sdc VIEWS_SDC_IN=$(VIEWS_OUT)/bad_sdc/vcn.sdc \
+	  VIEWS_SDC_OUT=$(VIEWS_OUT)/bad_sdc/vcn_views.sdc > $(VIEWS_OUT)/bad_sdc/views_sdc.txt 2>&1
+	grep -q '^FAILED: .*vcn_views.sdc keeps a driving cell or a tile clock pin' $(VIEWS_OUT)/bad_sdc/views_sdc.txt
+	$(VIEWS_MAKE) views-sdc VIEWS_SDC_OUT=$(VIEWS_OUT)/bad_sdc/good.sdc
 
 # MANIFEST
 # VIEWS_RECORDED names the files that sign-off's --record rewrites in the same
