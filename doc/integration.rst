@@ -257,8 +257,8 @@ asserted.
      - ports available after release
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - issue readies, ``lane_res_ready`` and ``lane_op_valid`` four ``clk``
-       cycles after ``rst_n`` rises
+     - issue readies, ``lane_res_ready`` and ``lane_op_valid`` from the fourth
+       ``clk`` rising edge after ``rst_n`` rises
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - AXI readies no earlier than the third ``axi_clk`` rising edge after the
@@ -267,10 +267,13 @@ asserted.
 The two resets may be asserted and released in either order or together. A
 core reset alone keeps POLICY and the AXI state, and an AXI reset alone keeps
 traffic and the counters. Every ready output falls as soon as its reset is
-asserted, so no transfer completes on the edge where a reset begins. Groups
-in flight at a core reset are dropped without a return beat, so the register
-file must not wait for results of groups issued before it. The interface note
-gives what each reset clears.
+asserted, so no transfer that the block accepts completes on the edge where a
+reset begins. Groups in flight at a core reset are dropped without a return
+beat, so the register file must not wait for results of groups issued before
+it. The lanes must be reset with ``rst_n`` and drop every descriptor and
+operand they hold, because the block takes the next lane beat as the result of
+the first group accepted after the reset. The interface note gives what each
+reset clears.
 
 Floorplan and pins
 ------------------

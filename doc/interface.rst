@@ -75,7 +75,8 @@ cycle itself, and to port 0 if no transfer has happened since the core reset.
 So with both ports valid every cycle, transfers alternate between the ports.
 Under port 0 first (``PORT0_FIRST`` = 1) the ready goes to port 0 whenever
 ``iss0_valid`` was high in the deciding cycle. A port's valid may be
-withdrawn before it is taken.
+withdrawn before it is taken. Mask, tag and data may change while valid is
+high, and a transfer takes those of its own cycle.
 
 Function
 --------
@@ -159,7 +160,10 @@ Lane result port
      - the result of position ``p`` in element ``p``
 
 The lanes return exactly one beat for each descriptor, in descriptor order, as
-a valid/ready stream. Only the positions in that group's position set are used.
+a valid/ready stream. A beat may be offered from the cycle after its
+descriptor, before all of the group's operands have been taken, and
+``lane_res_valid`` may be withdrawn before it is taken. Only the positions in
+that group's position set are used.
 
 Return port
 -----------
@@ -254,7 +258,8 @@ Requests on one resource
      - ``PORT0_FIRST`` applies from the next arbitration decision, ``ROTATE``
        from the next group to leave F1; no group is split or dropped
    * - counter event and AXI read in one cycle
-     - the read returns the count before the event
+     - the read returns the count of events in the ``clk`` cycles that end
+       before the ``axi_clk`` edge that accepts it
 
 AXI4-Lite port
 --------------
@@ -266,9 +271,11 @@ address bits 11:2, so bits 1:0 are ignored. Unmapped addresses read as zero
 and ignore writes. A write updates only the bytes whose ``wstrb``
 bit is set. AW and W may arrive in either order or together. The write takes
 effect at the edge that accepts the later of the two, and B is presented in
-the next cycle. Each ready is registered
-and stays low until the previous transaction's B or R handshake has completed.
-Readies never depend on a valid of the same cycle.
+the next cycle. R is presented in the cycle after AR is accepted. Each ready is
+registered. The AW and W readies stay low until the previous write's B
+handshake has completed, and the AR ready until the previous read's R
+handshake, so a read and a write can be outstanding together. Readies never
+depend on a valid of the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -349,10 +356,11 @@ clock after its synchronizer. No port accepts a transfer while the logic behind
 it is in reset:
 
 - every ready output falls as soon as its reset is asserted, without waiting
-  for a clock, so no transfer completes on the edge where a reset begins;
+  for a clock, so no transfer that the block accepts completes on the edge
+  where a reset begins;
 - the issue readies, ``lane_res_ready`` and every ``lane_op_valid`` stay low
-  until the core reset has also released in every tile, four ``clk`` cycles
-  after ``rst_n`` rises;
+  until the core reset has also released in every tile, from the fourth
+  ``clk`` rising edge after ``rst_n`` rises;
 - the issue readies are also held low by the AXI reset, and after an AXI
   reset alone they follow the arbitration rules again from the second ``clk``
   edge after the second ``axi_clk`` rising edge that follows the rise of
@@ -361,8 +369,11 @@ it is in reset:
   earlier than the third ``axi_clk`` rising edge after the later of
   ``rst_n`` and ``axi_rst_n`` has risen.
 
-Groups in flight at a core reset are dropped without a return beat. An
-operand or return beat that is not taken when a core reset begins is lost.
+``ret_valid``, ``lane_op_valid`` and ``lane_grp_valid`` clear at the first
+``clk`` edge after ``rst_n`` falls, so a beat, operand or descriptor presented
+in that cycle can still transfer at that edge. Groups in flight at a core
+reset are dropped without a return beat. An operand or return beat that is not
+taken when a core reset begins is lost.
 Data outputs (``lane_op_data_a``, ``lane_op_data_b``, ``ret_data``) carry no
 meaning while their valid is low and are not reset.
 
