@@ -21,9 +21,10 @@ include scripts/flat.mk
 include scripts/activity.mk
 include scripts/steady_power.mk
 include scripts/views.mk
+include scripts/shift_timing.mk
 
 # CI
-ci: model xprop bench flow-ci early views-sdc-bad-input
+ci: model xprop bench flow-ci early views-sdc-bad-input shift-timing shift-timing-bad-input
 
 # REFERENCE MODEL
 model:
@@ -133,7 +134,7 @@ signoff-tile-signoff:
 	$(SIGNOFF) run signoff/vcn_tile.toml -j $(SIGNOFF_TILE_JOBS) --record
 
 signoff-tile-checks:
-	$(MAKE) -k scan-tile scan-bad-input tile-figures
+	$(MAKE) -k scan-tile scan-bad-input tile-figures shift-timing shift-timing-bad-input
 
 signoff-top-flow:
 	$(MAKE) -C flow top-eco

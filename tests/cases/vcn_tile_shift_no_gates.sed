@@ -1,0 +1,1 @@
+/^# Shift mode: every clock gate/,/^}$/d
