@@ -8,7 +8,7 @@ run that covers it. Rows R12 and R13 come from a second reading of the plan. Row
 come from a review of the tile's clock tree change in the Clocking section. Rows from R18 onwards
 come from a review of the release 1.1 Clocking section, covering the top trunk and the tile's stage
 gates, against the flow's scripts and runs r20 and r21. Row R26 comes from the first start of the
-release run.
+release run, and row R27 from a review of the reset paths across the two clock domains.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ release run.
      - medium
      - Counters count on ``clk``, saturate, are cleared by the core reset and
        kept by the AXI reset. AXI readies stay low while either reset is
-       asserted.
+       asserted, the core reset holding them from an ``axi_clk`` edge (R27).
      - bench run ``axi``
    * - R8
      - The port driver named a cell flavour that the flow does not load.
@@ -370,3 +370,27 @@ release run.
        only in the r21 trial.
      - the release run's tile detailed route and sign-off's drc check on
        the tile, not yet run
+   * - R27
+     - R6's fix gated the issue readies by the AXI reset's synchronizer and
+       the AXI readies by the core reset's, without a clock. A reset of the
+       other domain that falls in mid-cycle reaches the ready, the register
+       file's sample of it and the registers behind the accept over paths of
+       different delay, a window of several hundred ps that no delay bound
+       closes. The register file can count a group that the F1 stage does
+       not take (lost or doubled), the tag FIFO count can end one off its
+       entries, and the AXI master can see an AR accepted with no R to
+       follow, or a B with no write. The issue readies were also released
+       one ``clk`` edge earlier than the interface note gives.
+     - high
+     - Each side takes the other domain's reset from a copy registered on
+       its own clock, and its own reset still drops its readies at once. The
+       counters clear from the broadcast stage so that a read accepted at the
+       AXI side's last edge returns the counts from before the reset, and the
+       STALL_TAG_FIFO event is left out while the AXI copy holds the issue
+       side. Zero-delay simulation shows the split only as a ready that falls
+       before its clock edge, so the tests check at the ports that the held
+       readies keep their value to the edge. The copies can go metastable on
+       a fall that lands on their edge, with the rest of a period to settle.
+     - bench runs ``reset_cross_issue`` and ``reset_cross_axi`` (both fail
+       on the RTL before the fix), ``resets`` and ``axi``, sign-off's
+       timing of the reset bounds

@@ -261,19 +261,21 @@ asserted.
        ``clk`` rising edge after ``rst_n`` rises
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - AXI readies no earlier than the third ``axi_clk`` rising edge after the
-       later of the two resets rises
+     - AXI readies no earlier than the third ``axi_clk`` rising edge after
+       ``axi_rst_n`` rises and the fourth after ``rst_n`` rises
 
 The two resets may be asserted and released in either order or together. A
 core reset alone keeps POLICY and the AXI state, and an AXI reset alone keeps
-traffic and the counters. Every ready output falls as soon as its reset is
-asserted, so no transfer that the block accepts completes on the edge where a
-reset begins. Groups in flight at a core reset are dropped without a return
-beat, so the register file must not wait for results of groups issued before
-it. The lanes must be reset with ``rst_n`` and drop every descriptor and
-operand they hold, because the block takes the next lane beat as the result of
-the first group accepted after the reset. The interface note gives what each
-reset clears.
+traffic and the counters. Every ready output falls as soon as its own domain's
+reset is asserted, so no transfer that the block accepts completes on the edge
+where that reset begins. The other domain's reset holds a port's readies only
+from a rising edge of the port's own clock, so a transfer under way when it
+falls completes once at that edge. The interface note gives the edges. Groups
+in flight at a core reset are dropped without a return beat, so the register
+file must not wait for results of groups issued before it. The lanes must be
+reset with ``rst_n`` and drop every descriptor and operand they hold, because
+the block takes the next lane beat as the result of the first group accepted
+after the reset. The interface note gives what each reset clears.
 
 Floorplan and pins
 ------------------

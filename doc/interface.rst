@@ -317,7 +317,8 @@ depend on a valid of the same cycle.
      - 0
      - ``rst_n``
      - ``clk`` cycles in which an issue port was valid and no port was ready
-       only because the tag FIFO was full
+       only because the tag FIFO was full. Cycles in which the AXI reset
+       holds the issue readies are not counted.
    * - 0x014
      - PARAMS
      - RO
@@ -351,23 +352,32 @@ Resets
      - all of the above
      -
 
-Each reset takes effect asynchronously at its assertion and ends on its own
-clock after its synchronizer. No port accepts a transfer while the logic behind
-it is in reset:
+Each reset takes effect in its own clock domain asynchronously at its
+assertion, and in the other domain at a clock edge of that domain. Each ends
+on its own clock after its synchronizer. No port accepts a transfer while the
+logic behind it is in reset:
 
-- every ready output falls as soon as its reset is asserted, without waiting
-  for a clock, so no transfer that the block accepts completes on the edge
-  where a reset begins;
+- every ready output falls as soon as its own domain's reset is asserted
+  (``rst_n`` for the issue readies and ``lane_res_ready``, ``axi_rst_n`` for
+  the AXI readies), without waiting for a clock, so no transfer that the block
+  accepts completes on the edge where that reset begins;
 - the issue readies, ``lane_res_ready`` and every ``lane_op_valid`` stay low
   until the core reset has also released in every tile, from the fourth
   ``clk`` rising edge after ``rst_n`` rises;
-- the issue readies are also held low by the AXI reset, and after an AXI
-  reset alone they follow the arbitration rules again from the second ``clk``
-  edge after the second ``axi_clk`` rising edge that follows the rise of
-  ``axi_rst_n``;
-- the AXI readies stay low while either reset is in effect, and rise no
-  earlier than the third ``axi_clk`` rising edge after the later of
-  ``rst_n`` and ``axi_rst_n`` has risen.
+- the AXI reset holds the issue readies from the ``clk`` rising edge that ends
+  the cycle in which ``axi_rst_n`` falls, or from the next one when the fall
+  comes within the block's internal reset delay of that edge. Until that edge
+  they keep their value, and a transfer of that cycle completes at it. After
+  an AXI reset alone they follow the arbitration rules again from the second
+  ``clk`` edge after the second ``axi_clk`` rising edge that follows the rise
+  of ``axi_rst_n``;
+- the core reset holds the AXI readies in the same way from the ``axi_clk``
+  rising edge that ends the cycle in which ``rst_n`` falls. A read accepted at
+  that edge returns the counts from before the reset, because the counters
+  clear at the second ``clk`` edge after ``rst_n`` falls, and a write
+  accepted there takes effect and gets its B;
+- the AXI readies rise no earlier than the third ``axi_clk`` rising edge after
+  ``axi_rst_n`` rises and the fourth after ``rst_n`` rises.
 
 ``ret_valid``, ``lane_op_valid`` and ``lane_grp_valid`` clear at the first
 ``clk`` edge after ``rst_n`` falls, so a beat, operand or descriptor presented

@@ -414,9 +414,27 @@ as a broadcast bit two register stages after the synchronizer output. A local
 copy delayed by the same stages keeps the issue readies, ``lane_res_ready`` and
 ``lane_op_valid`` low until it has released, so the first transfer after reset
 meets tiles that are already running. Each ready output is also ANDed with its
-domain's synchronizer output, which asserts without a clock, so no transfer
+own domain's synchronizer output, which asserts without a clock, so no transfer
 completes on the edge where a reset begins. That reset-to-output path has a
 delay bound with a written reason in the constraints.
+
+The other domain's reset reaches a side's readies only through a copy
+registered on that side's clock: the AXI reset on ``clk`` for the issue side,
+the core reset on ``axi_clk`` for the AXI side. Gated without a clock, a ready
+and the registers behind an accept (the F1 stage, the tag FIFO count, the AXI
+response flops) would see the fall at different times in the cycle, and the
+agent outside samples the ready later still, so a transfer could be taken on
+one side of the port and not on the other. With the copy, the readies and
+every register see the transfer of the cycle in which the reset falls at the
+same edge. The issue side's copy also sets the arbiter's block and removes
+the STALL_TAG_FIFO event while it holds, and it releases one ``clk`` edge
+after the AXI synchronizer, which gives the release edge of the interface
+note. The counters clear from the broadcast stage, two ``clk`` edges after the
+core reset, so a read that the AXI side accepts on its last edge before the
+hold returns the counts from before the reset. Each copy samples an
+asynchronous fall and can go metastable when the fall lands on its edge. It
+then has the rest of the period to settle before the readies' receivers and
+the registers behind them sample it.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
