@@ -41,6 +41,8 @@
       "+test=mixed",
       "+test=power_virus",
       "+test=resets",
+      "+test=reset_cross_issue",
+      "+test=reset_cross_axi",
       "+test=axi",
       "+test=lanes",
       "+test=backpressure",

@@ -7,7 +7,9 @@ module vcn_tb;
   // CLOCKS AND RESETS
   real  period_ns;
   real  edge_time = -1.0;
-  real  reset_time = -1.0;
+  real  axi_edge_time = -1.0;
+  real  core_reset_time = -1.0;
+  real  axi_reset_time = -1.0;
   logic clk;
   logic axi_clk;
   logic rst_n;
@@ -141,6 +143,7 @@ module vcn_tb;
     longint        result_moves;              // return path moves before the lane result cycle
     logic [2047:0] result;
     logic [2047:0] ret_expect;
+    int            returns;                   // return beats taken
   } group_t;
 
   typedef struct {
@@ -206,7 +209,9 @@ module vcn_tb;
   int     last_port;                          // port of the latest transfer since the core reset, -1 none
   longint settle_until;                       // last cycle in which a reset still holds the issue readies low
   int     quiet_left;                         // cycles after rst_n rises with every ready still low
-  int     axi_quiet_left;                     // axi_clk edges after both resets rise with the AXI readies still low
+  int     axi_quiet_core;                     // axi_clk edges after rst_n rises with the AXI readies still low
+  int     axi_quiet_axi;                      // axi_clk edges after axi_rst_n rises with the AXI readies still low
+  bit     axi_rise_due;                       // the AXI readies leave the reset on this axi_clk edge
   bit     valid_prev [2];
 
   // POLICY AND RESETS
@@ -392,11 +397,14 @@ module vcn_tb;
     period_ns = 0.9375;
     void'($value$plusargs("period_ns=%f", period_ns));
     edge_time = -1.0;
+    axi_edge_time = -1.0;
     clk = 1'b0;
     axi_clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
       edge_time = $realtime;
+      if (!axi_clk)
+        axi_edge_time = $realtime;
       axi_clk = ~axi_clk;
       clk = 1'b1;
       #(period_ns / 2.0);
@@ -404,10 +412,17 @@ module vcn_tb;
     end
   end
 
-  // Readies are registered, so they can move only on a clock edge or a reset pin.
-  always @(iss0_ready or iss1_ready or lane_res_ready or s_axi_awready or s_axi_wready or s_axi_arready) begin
-    if (armed && $realtime != edge_time && $realtime != reset_time)
-      fail($sformatf("a ready output changed at %0.3f ns, away from any clock edge or reset change", $realtime));
+  // Readies are registered, so they can move only on an edge of their own
+  // clock or when their own domain's reset changes. The other domain's reset
+  // reaches them only through a register on their clock.
+  always @(iss0_ready or iss1_ready or lane_res_ready) begin
+    if (armed && $realtime != edge_time && $realtime != core_reset_time)
+      fail($sformatf("a clk-side ready changed at %0.3f ns, away from any clk edge or rst_n change", $realtime));
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_arready) begin
+    if (armed && $realtime != axi_edge_time && $realtime != axi_reset_time)
+      fail($sformatf("an AXI ready changed at %0.3f ns, away from any axi_clk edge or axi_rst_n change", $realtime));
   end
 
   // BACKSTOP WATCHDOG
@@ -490,17 +505,20 @@ module vcn_tb;
     ret_queue.delete();
     ret_pending = 1'b0;
     result_valid_q = 1'b0;
-    count_groups[0] = 0;
-    count_groups[1] = 0;
-    count_staging = 0;
-    count_fifo_low = 0;
-    count_fifo_high = 0;
     last_port = -1;
     expect_known = 1'b0;
     forward_kept = '0;
     return_kept = '0;
     forward_have = 1'b0;
     return_have = 1'b0;
+  endtask
+
+  task automatic clear_counters();
+    count_groups[0] = 0;
+    count_groups[1] = 0;
+    count_staging = 0;
+    count_fifo_low = 0;
+    count_fifo_high = 0;
   endtask
 
   // ONE CLOCK CYCLE
@@ -515,6 +533,7 @@ module vcn_tb;
     if (!armed) begin
       if (core_low) begin
         flush_core();
+        clear_counters();
         armed = 1'b1;
         core_low_prev = 1'b1;
         axi_low_prev = axi_low;
@@ -530,7 +549,8 @@ module vcn_tb;
     // RESET EDGES
     // A reset holds the issue readies low until the decision cycle after it
     // ends. The core reset ends in the tiles on the fourth edge after rst_n
-    // rises, the AXI reset on the second axi_clk edge after axi_rst_n rises.
+    // rises. The AXI reset ends on the second axi_clk edge after axi_rst_n
+    // rises and reaches the issue side one clk edge later.
     if (!core_low && core_low_prev) begin
       settle_until = max_of(settle_until, cyc + 3);
       quiet_left = 4;
@@ -542,7 +562,7 @@ module vcn_tb;
       quiet_left--;
     end
     if (!axi_low && axi_low_prev) begin
-      settle_until = max_of(settle_until, axi_clk ? cyc + 3 : cyc + 4);
+      settle_until = max_of(settle_until, axi_clk ? cyc + 4 : cyc + 5);
       axi_releases_by_phase[axi_clk]++;
       policy_unsure_until = cyc + 8;
     end
@@ -566,12 +586,16 @@ module vcn_tb;
       expect_known = 1'b0;
       last_progress = cyc;
     end else begin
-      model_cycle(core_low, axi_low);
+      model_cycle(axi_low);
       if (core_first)
         flush_core();
     end
 
+    // A read that the AXI side accepts after rst_n falls returns the counts up
+    // to the cycle in which it fell, so they clear only after that cycle.
     record_history();
+    if (core_first)
+      clear_counters();
     ret_ready_prev = s_ret_ready;
     valid_prev[0] = s_valid[0];
     valid_prev[1] = s_valid[1];
@@ -601,7 +625,11 @@ module vcn_tb;
       fail("both issue readies high");
     if ((ready0 || ready1) && (core_low || (axi_low && !axi_first)))
       fail("issue ready high during a reset");
-    if (core_low || axi_low || !expect_known)
+
+    // An AXI reset alone holds the issue readies only from the clk edge after
+    // it falls, so the readies of the cycle in which it falls are judged as in
+    // any other cycle.
+    if (core_low || (axi_low && !axi_first) || !expect_known)
       return;
 
     exact0 = expect_allowed && expect_pick == 0;
@@ -622,7 +650,7 @@ module vcn_tb;
     end
   endtask
 
-  task automatic model_cycle(bit core_low, bit axi_low);
+  task automatic model_cycle(bit axi_low);
     bit hold_start;
     int fifo_start;
     int accepted_port;
@@ -659,13 +687,14 @@ module vcn_tb;
     end
     // A cycle counts as a tag FIFO stall only if some port was valid in its
     // decision cycle and no reset held the readies. Whether that must be the
-    // port that is valid now is left open.
+    // port that is valid now is left open. A reset that falls inside the
+    // cycle does not change how that cycle counts.
     if (fifo_start == TAG_FIFO_DEPTH) begin
       fifo_full_seen = 1'b1;
       if (!hold_start && (s_valid[0] || s_valid[1]) && (valid_prev[0] || valid_prev[1]) &&
-          !core_low && !(axi_low && axi_low_prev) && cyc > settle_until) begin
+          !(axi_low && axi_low_prev) && cyc > settle_until) begin
         count_fifo_high++;
-        if (!axi_low && ((s_valid[0] && valid_prev[0]) || (s_valid[1] && valid_prev[1])))
+        if ((s_valid[0] && valid_prev[0]) || (s_valid[1] && valid_prev[1]))
           count_fifo_low++;
       end
     end
@@ -698,6 +727,7 @@ module vcn_tb;
     grp[slot].result_ready = 1'b0;
     grp[slot].result_done = 1'b0;
     grp[slot].ret_expect = '0;
+    grp[slot].returns = 0;
     if (mask_mode == MASK_VIRUS) begin
       if (pending_mask[port] != virus_mask(virus_accepted))
         fail($sformatf("power virus mask %h accepted as group %0d, the sequence has %h there", pending_mask[port], virus_accepted, virus_mask(virus_accepted)));
@@ -836,8 +866,10 @@ module vcn_tb;
                          grp[slot].accept_cycle, ret_moves - grp[slot].result_moves));
       end
       if (ret_ready_prev) begin
-        if (ret_queue.size() > 0)
-          void'(ret_queue.pop_front());
+        if (ret_queue.size() > 0) begin
+          id = ret_queue.pop_front();
+          grp[id % RING].returns++;
+        end
         last_progress = cyc;
       end
     end
@@ -998,6 +1030,11 @@ module vcn_tb;
     bit ar_handshake;
     bit b_handshake;
     bit r_handshake;
+    bit quiet;
+    int core_left;
+    int axi_left;
+    bit aw_waits;
+    bit w_waits;
     axi_low = !s_axi_rst_n;
     core_low = !s_rst_n;
     if (!axi_armed) begin
@@ -1018,13 +1055,35 @@ module vcn_tb;
       fail($sformatf("AXI readies aw %b w %b ar %b during a reset", s_awready, s_wready, s_arready));
 
     // AXI READIES AFTER A RESET
+    // The core reset holds them through the fourth axi_clk edge after rst_n
+    // rises, the AXI reset through the third after axi_rst_n rises. On the
+    // next edge every ready is high unless its channel still waits for a
+    // handshake.
+    quiet = axi_quiet_core > 0 || axi_quiet_axi > 0;
+    core_left = axi_quiet_core;
+    axi_left = axi_quiet_axi;
+    if (core_low)
+      axi_quiet_core = 4;
+    else if (axi_quiet_core > 0)
+      axi_quiet_core--;
+    if (axi_low)
+      axi_quiet_axi = 3;
+    else if (axi_quiet_axi > 0)
+      axi_quiet_axi--;
     if (axi_low || core_low) begin
-      axi_quiet_left = 3;
-    end else if (axi_quiet_left > 0) begin
+      axi_rise_due = 1'b0;
+    end else if (quiet) begin
       if (s_awready !== 1'b0 || s_wready !== 1'b0 || s_arready !== 1'b0)
-        fail($sformatf("AXI readies aw %b w %b ar %b before the third axi_clk edge after both resets rose (edge %0d)",
-                       s_awready, s_wready, s_arready, 4 - axi_quiet_left));
-      axi_quiet_left--;
+        fail($sformatf("AXI readies aw %b w %b ar %b on an axi_clk edge that the resets still hold (%0d such edges left after rst_n rose, %0d after axi_rst_n)",
+                       s_awready, s_wready, s_arready, core_left, axi_left));
+      axi_rise_due = axi_quiet_core == 0 && axi_quiet_axi == 0;
+    end else if (axi_rise_due) begin
+      axi_rise_due = 1'b0;
+      aw_waits = op_active && op.do_write && aw_done && !w_done;
+      w_waits = op_active && op.do_write && w_done && !aw_done;
+      if (s_awready !== !(aw_waits || b_wait) || s_wready !== !(w_waits || b_wait) || s_arready !== !r_wait)
+        fail($sformatf("AXI readies aw %b w %b ar %b on the edge after the resets ended, expected %b %b %b",
+                       s_awready, s_wready, s_arready, !(aw_waits || b_wait), !(w_waits || b_wait), !r_wait));
     end
     if (axi_low) begin
       if (!axi_first && (s_bvalid !== 1'b0 || s_rvalid !== 1'b0))
@@ -1482,19 +1541,25 @@ module vcn_tb;
   endtask
 
   task automatic assert_resets(bit core, bit axi);
-    reset_time = $realtime;
-    if (core)
+    if (core) begin
+      core_reset_time = $realtime;
       rst_n = 1'b0;
-    if (axi)
+    end
+    if (axi) begin
+      axi_reset_time = $realtime;
       axi_rst_n = 1'b0;
+    end
   endtask
 
   task automatic release_resets(bit core, bit axi);
-    reset_time = $realtime;
-    if (core)
+    if (core) begin
+      core_reset_time = $realtime;
       rst_n = 1'b1;
-    if (axi)
+    end
+    if (axi) begin
+      axi_reset_time = $realtime;
       axi_rst_n = 1'b1;
+    end
   endtask
 
   task automatic reset_pulse(bit core, bit axi, int length);
@@ -1512,12 +1577,15 @@ module vcn_tb;
     cyc = 0;
     cycle_limit = 100000;
     last_progress = 0;
-    reset_time = -1.0;
+    core_reset_time = -1.0;
+    axi_reset_time = -1.0;
     next_id = 0;
     depth = 0;
     settle_until = 0;
     quiet_left = 0;
-    axi_quiet_left = 0;
+    axi_quiet_core = 0;
+    axi_quiet_axi = 0;
+    axi_rise_due = 1'b0;
     ret_moves = 0;
     policy = 2'b01;
     policy_old = 2'b01;
@@ -1598,6 +1666,7 @@ module vcn_tb;
       for (int i = 0; i < HISTORY; i++)
         history[s][i] = 0;
     flush_core();
+    clear_counters();
 
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -1872,6 +1941,229 @@ module vcn_tb;
                      core_releases_by_phase[0], core_releases_by_phase[1], axi_releases_by_phase[0], axi_releases_by_phase[1]));
   endtask
 
+  // RESET CROSSINGS
+  function automatic bit issue_transfer(int port);
+    return port == 0 ? iss0_valid && iss0_ready === 1'b1 : iss1_valid && iss1_ready === 1'b1;
+  endfunction
+
+  // An AXI reset alone falls inside a clk cycle in which a port transfers.
+  task automatic issue_cross(int port, bit phase, real offset, int length);
+    bit found;
+    int id;
+    int guard;
+    longint accepted_before;
+    logic [1:0] readies;
+    logic [7:0] tag;
+    logic [31:0] mask;
+    logic [31:0] value;
+
+    found = 1'b0;
+    for (int n = 0; n < 400 && !found; n++) begin
+      @(step_done);
+      #(period_ns * offset);
+      found = axi_clk == phase && issue_transfer(port);
+    end
+    if (!found) begin
+      fail($sformatf("reset_cross_issue: no transfer on port %0d in phase %0d of axi_clk", port, phase));
+      return;
+    end
+    id = next_id;
+    tag = pending_tag[port];
+    mask = pending_mask[port];
+    accepted_before = accepted_total;
+    readies = {iss1_ready, iss0_ready};
+    assert_resets(1'b0, 1'b1);
+
+    // TRANSFER ON THE NEXT CLK EDGE
+    #(period_ns * (0.98 - offset));
+    if ({iss1_ready, iss0_ready} !== readies)
+      fail($sformatf("issue readies %b at the end of the clk cycle in which axi_rst_n fell (%0.2f into it), expected %b",
+                     {iss1_ready, iss0_ready}, offset, readies));
+    @(step_done);
+    if (accepted_total != accepted_before + 1 || grp[id % RING].port != port[0] || grp[id % RING].tag !== tag ||
+        grp[id % RING].mask !== mask || grp[id % RING].accept_cycle != cyc)
+      fail($sformatf("%0d transfers on the clk edge after axi_rst_n fell, expected the group of tag %h on port %0d once",
+                     accepted_total - accepted_before, tag, port));
+    #(period_ns * 0.1);
+    if (iss0_ready !== 1'b0 || iss1_ready !== 1'b0)
+      fail($sformatf("issue readies %b%b after the clk edge that follows the fall of axi_rst_n", iss1_ready, iss0_ready));
+    #(period_ns * (real'(length) - 1.1 + offset));
+    release_resets(1'b0, 1'b1);
+
+    // TAG FIFO FILLED BEHIND THE GROUP
+    // The readies must fall exactly when 32 groups are outstanding, so a FIFO
+    // count one off after the crossing would show.
+    cycles(20);
+    return_mode = RETURN_NEVER;
+    guard = 0;
+    while (ret_queue.size() < TAG_FIFO_DEPTH && guard < 300) begin
+      @(step_done);
+      guard++;
+    end
+    cycles(10);
+    if (ret_queue.size() != TAG_FIFO_DEPTH)
+      fail($sformatf("reset_cross_issue: %0d groups outstanding with every return beat held, expected %0d", ret_queue.size(), TAG_FIFO_DEPTH));
+
+    // AXI RESET AGAINST THE FULL FIFO
+    // Both ports stay valid, so STALL_TAG_FIFO has one right count: the cycle
+    // in which axi_rst_n falls counts, and the cycles that it holds do not.
+    #(period_ns * offset);
+    assert_resets(1'b0, 1'b1);
+    #(period_ns * real'(length));
+    release_resets(1'b0, 1'b1);
+    cycles(12);
+    axi_read(ADDR_STALL_TAG_FIFO, value);
+    return_mode = RETURN_RANDOM;
+    guard = 0;
+    while (grp[id % RING].returns == 0 && guard < 1000) begin
+      @(step_done);
+      guard++;
+    end
+    cycles(10);
+    if (next_id - id >= RING || grp[id % RING].returns != 1)
+      fail($sformatf("the group that transferred as axi_rst_n fell returned %0d beats, expected 1", grp[id % RING].returns));
+  endtask
+
+  // An AXI reset alone of four axi_clk cycles, with both ports valid in every
+  // cycle, released inside a clk cycle.
+  task automatic release_edge(bit phase, real offset);
+    int axi_edges;
+    int clk_edges;
+    logic [1:0] readies;
+    issue_mode = ISSUE_ALWAYS;
+    issue_ports = 2'b11;
+    mask_mode = MASK_SPARSE;
+    take_mode = TAKE_ALWAYS;
+    return_mode = RETURN_ALWAYS;
+    cycles(12);
+    while (axi_clk != phase)
+      @(step_done);
+    #(period_ns * offset);
+    assert_resets(1'b0, 1'b1);
+    #(period_ns * 8.0);
+    release_resets(1'b0, 1'b1);
+
+    axi_edges = 0;
+    clk_edges = 0;
+    while (clk_edges < 2) begin
+      @(step_done);
+      if (axi_edges == 2)
+        clk_edges++;
+      else if (axi_clk)
+        axi_edges++;
+      #(period_ns * 0.1);
+      readies = {iss1_ready, iss0_ready};
+      if (clk_edges < 2 && readies !== 2'b00)
+        fail($sformatf("issue readies %b after clk edge %0d past the second axi_clk edge after axi_rst_n rose (%0.2f into a cycle), expected 00 until the second",
+                       readies, clk_edges, offset));
+    end
+    if (hold_q || ret_queue.size() >= TAG_FIFO_DEPTH)
+      fail("reset_cross_issue: a staging hold or a full tag FIFO as the AXI reset ended");
+    else if (readies !== 2'b01 && readies !== 2'b10)
+      fail($sformatf("issue readies %b after the second clk edge past the second axi_clk edge after axi_rst_n rose, expected one high", readies));
+  endtask
+
+  task automatic test_reset_cross_issue();
+    real offsets [4];
+    cycle_limit = 30000;
+    offsets = '{0.3, 0.5, 0.7, 0.9};
+    for (int i = 0; i < 8; i++) begin
+      traffic_mixed();
+      return_mode = RETURN_RANDOM;
+      return_percent = 70;
+      cycles(30 + $urandom % 10);
+      issue_cross(i % 2, 1'((i / 2) % 2), offsets[(i + i / 4) % 4], 8 + i / 4);
+      read_registers();
+    end
+    for (int i = 0; i < 8; i++)
+      release_edge(1'(i % 2), 0.15 + 0.25 * real'(i / 2));
+  endtask
+
+  // A core reset alone falls inside an axi_clk cycle in which a read, or a
+  // write with AW and W together, is being accepted.
+  task automatic axi_cross(bit write, real offset, int length);
+    axi_op_t request;
+    int ticket;
+    int series;
+    bit found;
+    longint expected;
+    logic [1:0] written;
+    logic [2:0] readies;
+    string kind;
+
+    kind = write ? "write" : "read";
+    written = {~policy[1], 1'b1};
+    series = $urandom % 3;
+    if (policy[1] && series == 1)
+      series = 0;                             // port 1 is starved under port 0 first
+    if (write)
+      request = write_op(ADDR_POLICY, {30'($urandom), written}, 4'h1, 0, 0, $urandom % 3);
+    else
+      request = read_op(12'(ADDR_GROUPS_PORT0 + 4 * series), $urandom % 3);
+
+    // The master starts the request in the next axi_clk cycle.
+    while (axi_clk)
+      @(step_done);
+    ticket = axi_push(request);
+
+    found = 1'b0;
+    for (int n = 0; n < 200 && !found; n++) begin
+      @(step_done);
+      if (axi_clk) begin
+        #(period_ns * offset);
+        found = op_active && op.ticket == ticket &&
+                (write ? s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wvalid && s_axi_wready === 1'b1
+                       : s_axi_arvalid && s_axi_arready === 1'b1);
+      end
+    end
+    if (!found) begin
+      fail($sformatf("reset_cross_axi: the %s was never seen in its handshake", kind));
+      return;
+    end
+    readies = {s_axi_awready, s_axi_wready, s_axi_arready};
+    assert_resets(1'b1, 1'b0);
+
+    // HANDSHAKE ON THE NEXT AXI_CLK EDGE
+    #(period_ns * (1.98 - offset));
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} !== readies)
+      fail($sformatf("AXI readies aw w ar %b at the end of the axi_clk cycle in which rst_n fell (%0.2f clk cycles into it), expected %b",
+                     {s_axi_awready, s_axi_wready, s_axi_arready}, offset, readies));
+    @(step_done);
+    if (write ? !(write_applied && write_cycle_axi == cyc) : !(ar_done && ar_cycle == cyc))
+      fail($sformatf("the %s was not accepted on the axi_clk edge after rst_n fell", kind));
+    #(period_ns * 0.1);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+      fail($sformatf("AXI readies aw %b w %b ar %b after the axi_clk edge that follows the fall of rst_n", s_axi_awready, s_axi_wready, s_axi_arready));
+    #(period_ns * (real'(length) - 2.1 + offset));
+    release_resets(1'b1, 1'b0);
+
+    // ONE RESPONSE
+    axi_wait(ticket);
+    cycles(10);
+    if (write) begin
+      expect_read(ADDR_POLICY, {30'b0, written});
+    end else begin
+      expected = history[series][int'((ar_cycle - 1) % HISTORY)];
+      if (read_result[ticket % 64] !== 32'(expected) || (series < 2 && expected == 0))
+        fail($sformatf("counter at %h read %0d as rst_n fell, the bench counted %0d before the reset",
+                       12'(ADDR_GROUPS_PORT0 + 4 * series), read_result[ticket % 64], expected));
+    end
+  endtask
+
+  task automatic test_reset_cross_axi();
+    real offsets [4];
+    cycle_limit = 30000;
+    offsets = '{0.3, 0.8, 1.3, 1.8};
+    traffic_mixed();
+    stall_enter = 8;
+    return_mode = RETURN_RANDOM;
+    return_percent = 80;
+    for (int i = 0; i < 8; i++) begin
+      cycles(60 + $urandom % 20);
+      axi_cross(i % 2 == 1, offsets[i / 2], 8 + (i / 2) % 2);
+    end
+  endtask
+
   // AXI4-LITE
   task automatic expect_read(logic [11:0] addr, logic [31:0] expected);
     logic [31:0] value;
@@ -2141,6 +2433,8 @@ module vcn_tb;
       "mixed": test_mixed();
       "power_virus": test_power_virus();
       "resets": test_resets();
+      "reset_cross_issue": test_reset_cross_issue();
+      "reset_cross_axi": test_reset_cross_axi();
       "axi": test_axi();
       "lanes": test_lanes();
       "backpressure": test_backpressure();
