@@ -374,7 +374,7 @@ logic behind it is in reset:
 - the core reset holds the AXI readies in the same way from the ``axi_clk``
   rising edge that ends the cycle in which ``rst_n`` falls. A read accepted at
   that edge returns the counts from before the reset, because the counters
-  clear at the second ``clk`` edge after ``rst_n`` falls, and a write
+  clear at the third ``clk`` edge after ``rst_n`` falls, and a write
   accepted there takes effect and gets its B;
 - the AXI readies rise no earlier than the third ``axi_clk`` rising edge after
   ``axi_rst_n`` rises and the fourth after ``rst_n`` rises.

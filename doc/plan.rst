@@ -426,12 +426,12 @@ response flops) would see the fall at different times in the cycle, and the
 agent outside samples the ready later still, so a transfer could be taken on
 one side of the port and not on the other. With the copy, the readies and
 every register see the transfer of the cycle in which the reset falls at the
-same edge. The issue side's copy also sets the arbiter's block and removes
-the STALL_TAG_FIFO event while it holds, and it releases one ``clk`` edge
-after the AXI synchronizer, which gives the release edge of the interface
-note. The counters clear from the broadcast stage, two ``clk`` edges after the
-core reset, so a read that the AXI side accepts on its last edge before the
-hold returns the counts from before the reset. Each copy samples an
+same edge. The issue side's copy also sets the arbiter's block and removes the
+STALL_TAG_FIFO event while it holds, and it releases one ``clk`` edge after
+the AXI synchronizer, which gives the release edge of the interface note. The
+counters clear from the broadcast stage, at the third ``clk`` edge after
+``rst_n`` falls, so a read that the AXI side accepts on its last edge before
+the hold returns the counts from before the reset. Each copy samples an
 asynchronous fall and can go metastable when the fall lands on its edge. It
 then has the rest of the period to settle before the readies' receivers and
 the registers behind them sample it.
