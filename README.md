@@ -89,9 +89,11 @@ Closed:
 - reference model with its tests, which reproduces the plan's throughput by
   depth, found the power-virus sequence (214 switch flips per cycle) and
   measured three ways of reserving staging slots at acceptance (r14);
-- full RTL at `STAGE_DEPTH` 4, frozen at commit 0883505, and a testbench of
-  eight runs written from the specification, passing at both levels under
-  `signoff`, with coverage and mutants within the bars;
+- full RTL at `STAGE_DEPTH` 4, frozen at commit 0883505 and changed since
+  only for the reset paths across the two clock domains (commit 76ede38,
+  design review R27), and a testbench of ten runs written from the
+  specification, passing at both levels under `signoff`, with coverage and
+  mutants within the bars;
 - a four-state reset check with no unknown control output after reset;
 - constraints for both modes at both levels;
 - both levels routed, with the tile's hold ECO and the top's trunk ECO, scan
@@ -140,9 +142,10 @@ against 51.58%; hold +7.45 ps against +6.11 ps.
 
 Known weaknesses:
 
-- Two mutants survive at the top (3 and 18, the kept stage-5 setting). They
-  change only switches that carry inactive elements, which reach no port, so
-  no port-level test can catch them. The counters' saturation needs 2^32
+- Two mutants survive at the top (4 and 17 of the current draw, in the kept
+  stage-5 setting of `rtl/vcn_settings.sv`). They change only switches that
+  carry inactive elements, which reach no port, so no port-level test can
+  catch them. The counters' saturation needs 2^32
   events and is not reached by any run.
 - The bench's power-virus flip count comes from its own settings model, not
   from the design, which shows no settings at its ports.
@@ -162,8 +165,21 @@ Known weaknesses:
   with the inner west pair latest, and the top's skew 6.6 ps under its limit.
 - The flat timing script joins the SPEF of nets that cross a tile's edge by
   its own reader, because `read_spef -path` leaves their far side without
-  wire, and holds the clock gates' test enable at 0 in shift mode, since
-  OpenSTA passes no clock through a gate whose SE is 1.
+  wire.
+- Both shift SDCs hold every clock gate's SE pin at 0, since OpenSTA passes
+  no clock edge through a gate whose SE is 1. Before commit 58be672 shift-mode
+  sign-off timed only the tile's 128 ungated pointer flops of 4,640. OpenSTA
+  warns (STA-1521) on each of the 139 pins that the constant from `scan_en`
+  differs, and keeps the 0.
+- Zero-delay simulation cannot show a transfer split by a reset that falls in
+  mid-cycle. The bench runs `reset_cross_issue` and `reset_cross_axi` check at
+  the ports that the readies hold to their own clock's edge and that the
+  transfer then completes once, which fails on the RTL before commit 76ede38.
+  A fall within the internal reset delay of an edge is taken one edge later,
+  and each registered copy of the other domain's reset can go metastable on a
+  fall that lands on its edge; neither is simulated.
+- STALL_TAG_FIFO counts the cycle in which `rst_n` falls, and no run reads it
+  with the tag FIFO full at that edge.
 - The layout figures hold only the channels between tiles to 10 um. The end
   margins (about 20.9 um), which the bump grid sets, are reported without a
   limit and fail only if negative.
@@ -190,16 +206,17 @@ Known weaknesses:
 - The spine's delay step is about 12 ps at SS, so its aim is met only to
   within half a step (r23: 4.9 ps early at SS, 9.9 ps at FF).
 
-RTL freeze: the RTL is frozen at commit 0883505, the last commit that changed
-`rtl/`. Any later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+RTL freeze: the RTL was frozen at commit 0883505. Commit 76ede38 changed it
+after freeze for the reset paths across the clock domains, with the report
+that gave the reason named in its message. Any later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench, eight runs |
+| `tb/` | self-checking testbench, ten runs |
 | `model/` | reference model in Python, with pytest tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configurations, Tcl hooks and floorplan scripts of the tile and the top |
@@ -229,7 +246,9 @@ Icarus and pytest where they are missing) and runs `make ci`:
 - `make flow-ci`: the tile through placement with its floorplan, scan and
   constraint checks (each shown failing on its bad input), its views, and the
   top's synthesis;
-- `make early`: `signoff run --early` at both levels.
+- `make early`: `signoff run --early` at both levels;
+- `make shift-timing` and `shift-timing-bad-input` on the placed tile, and
+  `make views-sdc-bad-input`.
 
 `make signoff` runs outside CI. It builds both levels from synthesis to GDS,
 runs `signoff` with `--record` at both levels, the project's own checks of the
@@ -267,7 +286,8 @@ side by side. The project's checks of the results are:
 | `make ir-map`, `ir-map-bad-input` | adds the top's drop at each tile instance to the tile's own map and holds the sum to 2.5% |
 | `make -C flow tile-figures`, `top-figures`, `figures-bad-input` | utilization, SLVT share and channel widths |
 | `make -C flow tile-clock-report`, `top-clock-report`, `tile-clock-bad-input`, `top-clock-bad-input` | insertion delay and skew at every corner, the top's through the tile views |
-| `make views`, `views-bad-input` | the hand-off views of both levels with a manifest (`doc/integration.rst`) |
+| `make shift-timing`, `shift-timing-bad-input` | times the tile in shift mode at SS and FF with the committed SDC and fails unless every register sees a rising `scan_clk` edge and every SI pin has a setup and a hold path |
+| `make views`, `views-bad-input`, `views-sdc-bad-input` | the hand-off views of both levels with a manifest (`doc/integration.rst`); the top's SDC for its timing views drops the flow-only hold margin by what the line sets |
 
 `make sim TEST=mixed` runs one bench run locally. The flow writes to `build/`,
 which is best made a link to a cache folder outside the checkout. The
