@@ -463,7 +463,14 @@ foreach check {setup hold} side {max min} {
     fail "$check WNS [ps $wns] ps at [get_full_name $end]"
   }
 }
-say "  [llength $gate_enables] clock gates with SE held at 0[expr {[llength $untimed] ? ", [join $untimed {, }]" : ", no register or endpoint untimed"}]"
+set gate_enables 0
+foreach cell [get_cells -quiet -hierarchical *] {
+  if {[string match ICG* [get_property $cell ref_name]] &&
+      [sta::pin_sim_logic_value [get_pins [get_full_name $cell]/SE]] eq "0"} {
+    incr gate_enables
+  }
+}
+say "  $gate_enables clock gates with SE held at 0[expr {[llength $untimed] ? ", [join $untimed {, }]" : ", no register or endpoint untimed"}]"
 if {$level eq "vcn"} {
   say "  parasitics: tile SPEF on [llength $annotated] of [llength $tiles] tiles and the top SPEF,\
     $joined nets joined across tile pins, $missing tile pins with no piece in the tile SPEF"
