@@ -283,6 +283,28 @@ standard-cell area in um2. A dash means the stage did not produce the figure.
      - 0 (router)
      - -
      - r24_top_release_tile.rst
+   * - r25
+     - 58be672, d12a3be
+     - vcn_tile
+     - make signoff after the reset-crossing mend; layout repeats r23; SIGNOFF PASS
+     - +4.16
+     - 0
+     - +7.45 (FF)
+     - 0
+     - 0
+     - 3,822
+     - r25_reset_crossings.rst
+   * - r25
+     - 58be672, d12a3be
+     - vcn
+     - the same make signoff; SIGNOFF PASS, top checks failed in the flat timing script (fixed in 4dcdff2)
+     - +29.8
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 4,834
+     - r25_reset_crossings.rst
 
 Figures of r02 to r04 are at placement, and r05 at global route, with ideal
 clocks and placement-estimated parasitics, and the top's rest on views written
@@ -341,4 +363,5 @@ clone.
        rewrite of ``flow/tile/pdn.tcl`` whose rebuilt supply shapes are
        identical to r18's.
 
-Run r17 is not a release, because it left the tile SIGNOFF OPEN.
+Run r17 is not a release, because it left the tile SIGNOFF OPEN, and run
+r25 is not one, because its ``make signoff`` failed in the top's checks.

@@ -12,7 +12,7 @@ with the shared control (`vcn_ctrl`) in a spine in the middle.
 ![Routed top level](runs/vcn_top_route.png)
 
 *Routed top level, 750.06 x 119.07 um, west to east `u_tile3` to `u_tile0`, the
-spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r18).*
+spine, `u_tile4` to `u_tile7`; the tiles show as their abstracts (run r25).*
 
 ## Status
 
@@ -32,53 +32,65 @@ and it is named by that commit, because a git tag does not travel with a
 clone. Run r17 left the tile SIGNOFF OPEN and the top on `levels`, so its
 commit is not a release.
 
-Release 1.1 rebuilds the clock trees of both levels for their loads with the
-RTL frozen, and has no release commit yet. Its run r23
-(`runs/r23_release_1_1.rst`, a fresh clone at commit 1c52b28) signed off the
-tile and stopped in the top's tree step, where the hold repair into the new
-tile's views reached the resizer's buffer limit (RSZ-0060). Commit fb4f5f9
-raises that limit for the top; run r24 builds the top on r23's signed-off
-tile (`runs/r24_top_release_tile.rst`), routed without a violation, with the trunk's nine sinks 7.2 ps (SS) and 8.4 ps (FF) apart before any ECO; it was not signed off. In the tile the 128 bank entry gates drive their eight
-flops directly and hang one level above the leaves of the ungated tree, ten
-of the eleven stage gates get BUFx2 delays ahead of their clock pins, the
-tree uses BUFx4 to BUFx12 with no dummy loads, and the clock nets above the
-flops route under double spacing. At the top the nine trunk nets run on M6
-under their own rule, and the spine's tap sits at the root with its delays
-aimed at the routed trunk. The table gives release 1.0's figures and those
-of the release 1.1 runs, which are not a release; each figure names its
-run, and the runs' commits are in the column's heading and `runs/index.rst`.
+The work since release 1.0 rebuilt the clock trees of both levels for their
+loads (runs r21 to r24), then mended the reset paths across the two clock
+domains (commit 76ede38, review row R27): each side of the block now sees
+the other domain's reset only through a copy registered on its own clock,
+so a reset of the other domain that falls in mid-cycle can no longer split
+an issue transfer or an AXI handshake. The same change set holds the clock
+gates' SE pins at 0 in both shift SDCs, so that shift-mode timing reaches
+the 4,512 tile flops behind the gates, and makes `make views` drop the
+flow-only hold margin by what the line sets.
 
-| target | limit | release 1.0 (240f4c8, r18) | release 1.1 runs (r23 tile at 1c52b28, r24 top), not a release |
+Run r25 (`runs/r25_reset_crossings.rst`) built both levels from an empty
+`build/` in a fresh clone with `make signoff JOBS=8` (flow from commit
+58be672, every later step at d12a3be, which changes no file that the
+tile's flow reads). Both levels read SIGNOFF PASS, and the run met the
+release targets of the clock trees and of the block's power. Its `make
+signoff` still failed, in the top's flat timing script, which read a
+variable that 58be672 had removed; commit 4dcdff2 fixes the script and its
+flat timing passed on r25's databases afterwards. So r25 is not a release,
+and no release 1.1 commit exists yet. In the tile the 128 bank entry gates
+drive their eight flops directly and hang one level above the leaves of the
+ungated tree, ten of the eleven stage gates get BUFx2 delays ahead of their
+clock pins, the tree uses BUFx8 and BUFx12 with no dummy loads, and the
+clock nets above the flops route under double spacing. At the top the nine
+trunk nets run on M6 under their own rule, and the spine's tap sits at the
+root with its delays aimed at the routed trunk. The table gives release
+1.0's figures and r25's, each from the sign-off run or project check of
+that run unless it names another.
+
+| target | limit | release 1.0 (240f4c8, r18) | r25 (d12a3be), not a release |
 |---|---|---|---|
-| sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | SIGNOFF PASS, 26 checks passed (r23) |
-| sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not run (r23 stopped in the top's flow) |
-| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 (bench run `test=mixed`) | 0.934 (r23, tile sign-off's bench) |
-| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.869 groups per cycle, depth 6 (model, r19), open | 15 (bench, r23); open |
-| tile setup and hold at sign-off | 0 | setup +6.90 ps (SS), hold +6.11 ps (FF) | setup +4.16 ps (SS), hold +7.45 ps (FF) (r23) |
-| top setup and hold at sign-off | 0 | setup +6.2 ps (SS), hold +10.3 ps (FF) | not run |
-| flat timing | 0 | setup +15.4 ps (SS), hold +3.9 ps (FF), on a register-file data input into `u_tile0` | not run |
-| tile outline (goal) | at most 8,260 um2 | 78.192 x 105.57 um, 8,254.7 um2 | 78.192 x 105.57 um, 8,254.7 um2 (r23) |
-| top outline (goal) | at most 89,400 um2 | 750.06 x 119.07 um, 89,309.6 um2 | 750.06 x 119.07 um, 89,309.6 um2 (same floorplan) |
-| tile utilization | 52% routed | 51.58% with taps (51.08% without) | 49.10% with taps (48.61% without) (r23) |
-| channels | at most 10 um | 3.996 um (end margins 20.9 um) | not run |
-| SLVT share | at most 25% | tile 0.7%, top 0.7% | tile 0.2% (r23), top not run |
-| tile insertion delay, skew | 590 ps, 100 ps | 231.3 to 338.4 ps, 67.4 ps at SS | 254.5 to 330.5 ps, 36.0 ps at SS; 20.4 ps at FF (r23; target 50 ps) |
-| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 540.6 ps, 93.4 ps; `axi_clk` 454.5 to 514.4 ps, 1.9 ps (SS, through the tile views) | `clk` 417.5 to 496.1 ps, 54.2 ps at SS, 36.4 ps at FF, before the trunk ECO (r24, target 75 ps); `axi_clk` not run |
-| static IR drop, tile | 0.5% | VDD 0.284%, VSS 0.284% at 28.9 mW | 0.290% at 26.0 mW (r23) |
-| static IR drop, top | 2.0% | VDD 1.68%, VSS 1.82% at 255.9 mW | not run |
-| IR drop per instance, sum of the levels | 2.5% | 2.106% (VSS, `u_tile1`) | not run |
-| IR drop per instance, flat, 1.0 times power | 2.5% | worst VSS 1.986% (`u_tile1`), VDD 1.693% (`u_tile2`) | not run |
-| IR drop per instance, flat, 1.2 times power | 3% | worst VSS 2.383% (`u_tile1`), VDD 2.032% (`u_tile2`) at 307.0 mW, along the north edge 45 to 53 um from the nearest VSS bump | not run |
-| scan | every chain flushed | tile 8 chains of 580, top 72 chains, 836 cycles | tile 8 chains of 580 flushed (r23); top not run |
-| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100%; passed again in r18 | tile 100% and 100% (r23) |
-| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r18 | tile 100% and 100% of the drawn mutants (r23) |
-| tile clock tree cells (power virus, TT) | at least 30% below 5.59 mW (release target) | 5.59 mW, 1,097 cells | 2.70 mW, 232 cells, 52% less (r23) |
-| tile `clock_power_mw`, power | - | 5.71 mW, 28.87 mW | 2.87 mW, 25.98 mW (r23) |
-| trunk's nine sinks, routed, before any ECO | within 10 ps (release target) | 43.3 ps (SS), 36.9 ps (FF) | 7.2 ps (SS), 8.4 ps (FF) (r24); 3.8 and 2.8 ps on r21's tile (r22) |
-| block power (power virus, TT) | at least 4% below 255.86 mW (release target) | 255.86 mW | not run |
+| sign-off, tile `vcn_tile` | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | SIGNOFF PASS, 26 checks passed |
+| sign-off, top `vcn` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed |
+| mixed-sparsity throughput | at least 0.9 groups per cycle | 0.934 (bench run `test=mixed`) | 0.939 (sign-off's bench) |
+| forward latency | at most 9 cycles | 15 (bench), 22 (model, worst of 8 seeds); 7 cycles only at 0.869 groups per cycle, depth 6 (model, r19), open | 20 (bench); open |
+| tile setup and hold at sign-off | 0 | setup +6.90 ps (SS), hold +6.11 ps (FF) | setup +4.16 ps (SS), hold +7.45 ps (FF) |
+| top setup and hold at sign-off | 0 | setup +6.2 ps (SS), hold +10.3 ps (FF) | setup +29.8 ps (SS), hold +10.4 ps (FF) |
+| flat timing | 0 | setup +15.4 ps (SS), hold +3.9 ps (FF), on a register-file data input into `u_tile0` | setup +0.3 ps (SS) on a lane result input into `u_tile6`, hold +8.1 ps (FF), by `flat_timing.tcl` of 4dcdff2 after the run (the run's own flat step failed) |
+| tile outline (goal) | at most 8,260 um2 | 78.192 x 105.57 um, 8,254.7 um2 | 78.192 x 105.57 um, 8,254.7 um2 |
+| top outline (goal) | at most 89,400 um2 | 750.06 x 119.07 um, 89,309.6 um2 | 750.06 x 119.07 um, 89,309.6 um2 |
+| tile utilization | 52% routed | 51.58% with taps (51.08% without) | 49.10% with taps (48.61% without) |
+| channels | at most 10 um | 3.996 um (end margins 20.9 um) | 3.996 um (end margins 20.9 um) |
+| SLVT share | at most 25% | tile 0.7%, top 0.7% | tile 0.2%, top 1.3% |
+| tile insertion delay, skew | 590 ps, 100 ps | 231.3 to 338.4 ps, 67.4 ps at SS | 254.5 to 330.5 ps, 36.0 ps at SS; 20.4 ps at FF (target 50 ps) |
+| top insertion delay, skew | 590 ps (700 on `axi_clk`), 100 ps | `clk` 421.2 to 540.6 ps, 93.4 ps; `axi_clk` 454.5 to 514.4 ps, 1.9 ps (SS, through the tile views) | `clk` 413.9 to 487.1 ps, 50.4 ps at SS, 29.3 ps at FF (target 75 ps); `axi_clk` 410.8 to 464.6 ps, 1.5 ps |
+| static IR drop, tile | 0.5% | VDD 0.284%, VSS 0.284% at 28.9 mW | VDD 0.29%, VSS 0.29% at 26.0 mW |
+| static IR drop, top | 2.0% | VDD 1.68%, VSS 1.82% at 255.9 mW | VDD 1.52%, VSS 1.65% at 234.4 mW |
+| IR drop per instance, sum of the levels | 2.5% | 2.106% (VSS, `u_tile1`) | 1.939% (VSS, `u_tile1`) |
+| IR drop per instance, flat, 1.0 times power | 2.5% | worst VSS 1.986% (`u_tile1`), VDD 1.693% (`u_tile2`) | worst VSS 1.833% (`u_tile3`), VDD 1.596% (`u_tile2`) |
+| IR drop per instance, flat, 1.2 times power | 3% | worst VSS 2.383% (`u_tile1`), VDD 2.032% (`u_tile2`) at 307.0 mW, along the north edge 45 to 53 um from the nearest VSS bump | worst VSS 2.233% (`u_tile3`), VDD 1.945% (`u_tile2`) at 285.53 mW (1.2181 times, from `make steady-power`) |
+| scan | every chain flushed | tile 8 chains of 580, top 72 chains, 836 cycles | tile 8 chains of 580, top 72 chains, 836 cycles |
+| RTL coverage | 90% lines and branches | top 100% and 99.3%, tile 100% and 100%; passed again in r18 | top 100% and 99.3%, tile 100% and 100% |
+| mutants | 26 of 30, 14 of 20 control | top 28 and 20, tile 30 and 20 (f04, r09); passed again in r18 | top 28 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 |
+| tile clock tree cells (power virus, TT) | at least 30% below 5.59 mW (release target) | 5.59 mW, 1,097 cells | 2.70 mW, 232 cells, 52% less |
+| tile `clock_power_mw`, power | - | 5.71 mW, 28.87 mW | 2.87 mW, 25.96 mW |
+| trunk's nine sinks, routed, before any ECO | within 10 ps (release target) | 43.3 ps (SS), 36.9 ps (FF) | 4.9 ps (SS), 4.4 ps (FF) |
+| block power (power virus, TT) | at least 4% below 255.86 mW (release target) | 255.86 mW | 234.40 mW, 8.4% less |
 
 Figures of earlier runs are in the run table (`runs/index.rst`), and
-`runs/signoff.csv` holds r18's figures, recorded by `signoff run --record`.
+`runs/signoff.csv` holds r25's figures, recorded by `signoff run --record`.
 
 ## Closed and open
 
@@ -114,31 +126,33 @@ Open, listed in `signoff/pending`:
   but reach at most 0.6402 groups per cycle at depth 4 and 0.8690 at depth 6
   in the reference model (the plan, section Forward latency).
 
-Open for release 1.1, with the run that gave each figure:
+Open for the next release, with the run that gave each figure:
 
-- one clean `make signoff` of the release: r23 stopped in the top's tree
-  step (RSZ-0060); no release commit yet;
-- the trunk's nine sinks within 10 ps before any ECO: met in development
-  runs, not yet in a release run (7.2 ps at SS and 8.4 ps at FF on release
-  1.1's tile, r24; 3.8 and 2.8 ps on r21's tile, r22);
-- the top's `clk` skew at most 75 ps and its insertion: 69.0 ps at SS on
-  r21's tile (r22); on release 1.1's tile 54.2 ps at SS and 36.4 ps at FF, insertion 417.5
-  to 496.1 ps, before the trunk ECO (r24, not signed off);
-- the block's power-virus power at least 4% below 255.86 mW: not run; eight tiles at r23's 25.98 mW would save about 23 mW, an estimate only;
+- one clean `make signoff`: r25 failed only in its flat timing step, whose
+  script is fixed in commit 4dcdff2 and passed on r25's databases; a full
+  run at a commit with the fix has not been made, so there is no release
+  1.1 commit;
+- the tile's setup at SS, +4.16 ps, 2.74 ps below r18's on a `bcast_in` to
+  `bcast_out` feedthrough (r23 and r25, the same layout), with its cause not
+  traced;
+- the flat setup at SS, +0.3 ps on a lane result input into `u_tile6` (r25)
+  against +15.4 ps in r18, with its cause not traced.
+
+Met in r25, with both levels SIGNOFF PASS:
+
+- the trunk's nine sinks 4.9 ps (SS) and 4.4 ps (FF) apart on the routed,
+  extracted top before any ECO, against 10 ps (r18 43.3 and 36.9 ps);
+- the top's `clk` skew 50.4 ps at SS against 75 ps (r18 93.4 ps), insertion
+  413.9 to 487.1 ps;
+- the block's power-virus power 234.40 mW, 8.4% below 255.86 mW against 4%;
+- the tile's skew 36.0 ps at SS against 50 ps (r18 67.4 ps), and its clock
+  tree cells 2.70 mW against 5.59 mW (52% less, against 30%);
 - `make ir-virus` at 1.2 times the larger of the steady-window and the
-  whole-run power: `make steady-power` measured 226.71 mW over the bench's
-  window against 223.04 mW over the whole run (ratio 1.0164) on r22's top,
-  and `make ir-virus` applies 1.2197 from it there. Since commit eb96970
-  `make signoff` runs it before `ir-virus`, which no full run has done yet;
-  it was not run on release 1.0's databases, which no longer exist;
-- the tile's setup at SS, 2.74 ps below r18's on a `bcast_in` to `bcast_out`
-  feedthrough (r23), with its cause not traced.
-
-Met for the tile in r23 (commit 1c52b28, tile SIGNOFF PASS): skew at SS 36.0
-ps routed against 50 ps (r18 67.4 ps), with routing adding 2.0 ps to the
-built tree (r18 19.8 ps); clock tree cells 2.70 mW against 5.59 mW (52%
-less); the tile's power 25.98 mW against 28.87 mW; utilization 49.10%
-against 51.58%; hold +7.45 ps against +6.11 ps.
+  whole-run power, run by `make signoff` for the first time: 1.2181 times
+  sign-off's power (the window at 1.0151 times the whole run), worst VSS
+  2.233% at 285.53 mW against 3%;
+- the hand-off views, 50 of them with their manifest, named by the run and
+  commit d12a3be.
 
 Known weaknesses:
 
@@ -150,19 +164,20 @@ Known weaknesses:
 - The bench's power-virus flip count comes from its own settings model, not
   from the design, which shows no settings at its ports.
 - Sign-off's power averages the power-virus run from time zero, reset and
-  drain included, not over the bench's steady window (209.6 to 3023.6 ns).
-  `make steady-power` measured the window at 1.0164 times the whole run on
-  r22's top (226.71 against 223.04 mW, its own analysis at TT), and `make
-  ir-virus` scales sign-off's tables by 1.2 times the larger of the two.
+  drain included, not over the bench's steady window (211.5 to 3025.5 ns in
+  r25). `make steady-power` measured the window at 1.0151 times the whole
+  run on r25's top (226.99 against 223.61 mW, its own analysis at TT, 99.73%
+  of nets annotated), and `make ir-virus` scales sign-off's tables by 1.2
+  times the larger of the two.
 - The flat IR runs give every tile copy the cell powers of the one tile run,
   and leave out the package and the decap; they are static only.
 - The tile's bank gates are moved after the builder has balanced its trees,
   so the builder never sees the load they add to the eight nets that carry
   them; the stage gate delays are set after the move (r23).
 - The trunk ECO only speeds buffers up (SLVT twins), so it stops where the
-  buffers on the latest sink's path also move the spine. It left the nine
-  sinks 21.0 ps apart at SS and 26.4 ps at FF (r18; r17 15.2 and 18.0 ps),
-  with the inner west pair latest, and the top's skew 6.6 ps under its limit.
+  buffers on the latest sink's path also move the spine. In r25 it took the
+  nine sinks from 4.9 to 3.2 ps at SS and from 4.4 to 2.3 ps at FF with two
+  swaps, and moved `axi_clk` to within 0.2 ps of the tiles' mean with 18.
 - The flat timing script joins the SPEF of nets that cross a tile's edge by
   its own reader, because `read_spef -path` leaves their far side without
   wire.
@@ -191,20 +206,21 @@ Known weaknesses:
 - r18's view manifest has no run name and names commit b87ea00 "with
   uncommitted changes", which are the `runs/signoff.csv` that `--record`
   wrote. `make signoff` now names the run (`SIGNOFF_RUN`) and that file, and
-  the manifest fails on any other change to the checkout; no full run has
-  used this yet.
+  the manifest fails on any other change to the checkout, as r25's manifest
+  shows.
 - The flow-only hold uncertainty on the tiles' clock pins is 34 ps
   (`constraints/vcn.sdc`), sized from r12's and r20's shifts between global
-  route and extraction. With release 1.1's tile the top's repair inserted
-  11,013 hold buffers after the tree (r24; 6,727 on r21's tile with 20 ps
-  in r22), and whether 34 ps is more than sign-off needs has not been
-  measured.
+  route and extraction. In r25 the top's repair after the tree found 6,721
+  endpoints and inserted 1,818 hold buffers, where r24 inserted 11,013 for
+  nearly the same endpoints on the same tile; the cause of the difference
+  was not traced, and whether 34 ps is more than sign-off needs has not
+  been measured.
 - The stage gates' delays are chosen gate by gate, not along the pipeline
   (review row R21), and the bank gates are still 12 to 21 per tap (R16).
   The later stage clocks raise the hold that the tile's inputs ask of the
   top (r23).
 - The spine's delay step is about 12 ps at SS, so its aim is met only to
-  within half a step (r23: 4.9 ps early at SS, 9.9 ps at FF).
+  within half a step (r25: 4.6 ps early at SS, 9.6 ps at FF).
 
 RTL freeze: the RTL was frozen at commit 0883505. Commit 76ede38 changed it
 after freeze for the reset paths across the clock domains, with the report
@@ -262,18 +278,20 @@ side, within 15 threads:
 3. The top's scan, flat timing, clock and layout checks once the top is
    built, and the top's sign-off (`-j 9`) once the tile's sign-off has
    ended, because its `levels` check reads the tile's report.
-4. The IR checks (`ir-map`, `ir-flat`, `ir-virus`) once the top's sign-off
-   has ended, since they read both levels' sign-off folders, then the views.
+4. The IR checks (`ir-map`, `ir-flat`, `steady-power`, `ir-virus`) once the
+   top's sign-off has ended, since they read both levels' sign-off folders,
+   then the views.
 
 Every step runs even if another reports a miss, unless a flow step that it
 needs has failed. Each step writes its own log under `build/logs/signoff`,
 and the target fails at the end, naming every step that failed or could not
 run. The view manifest names the run (`SIGNOFF_RUN`, by default its start
 time) and accepts `runs/signoff.csv` as the only change to the checkout. Run
-r18 took 3 h 13 min with every step in turn. In r23 the side-by-side order
-ran the tile's flow (1 h 29 min), then its sign-off and checks beside the
-top's flow, which stopped in its tree step; the later steps have not yet run
-side by side. The project's checks of the results are:
+r18 took 3 h 13 min with every step in turn. Run r25 took 3 h 29 min side
+by side: the tile's flow 52 minutes, the top's flow 1 h 26 min beside the
+tile's sign-off (14 minutes) and checks, the top's sign-off 40 minutes
+beside its checks, the IR checks 29 minutes with the steady power, and the
+views 2 minutes. The project's checks of the results are:
 
 | target | check |
 |---|---|
