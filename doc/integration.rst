@@ -363,7 +363,13 @@ Test
      -
 
 ``scan_en`` is also the test enable of every clock gate. Sign-off times the
-functional and shift modes only, so capture is not timed.
+functional and shift modes only, so capture is not timed. The shift SDCs hold
+the SE pin of every clock gate at 0 after setting ``scan_en`` to 1, because
+OpenSTA passes no clock edge through an ICG cell whose SE is held at 1 and
+would leave the 4,512 flops behind the tile's gates untimed. With SE at 0 the
+clock passes on ENA, and every scan flop is timed in shift mode. OpenSTA
+warns once for each of those pins (STA-1521) that the constant from
+``scan_en`` differs.
 
 .. list-table::
    :header-rows: 1
