@@ -43,9 +43,10 @@ the 4,512 tile flops behind the gates, and makes `make views` drop the
 flow-only hold margin by what the line sets.
 
 Run r25 (`runs/r25_reset_crossings.rst`) built both levels from an empty
-`build/` in a fresh clone with `make signoff JOBS=8` (flow from commit
-58be672, every later step at d12a3be, which changes no file that the
-tile's flow reads). Both levels read SIGNOFF PASS, and the run met the
+`build/` in a fresh clone with `make signoff JOBS=8`. The tile's flow
+started at commit 58be672, the clone was fast-forwarded to d12a3be during
+its detailed route (d12a3be changes no file that the tile's flow reads), and
+every later step ran at d12a3be. Both levels read SIGNOFF PASS, and the run met the
 release targets of the clock trees and of the block's power. Its `make
 signoff` still failed, in the top's flat timing script, which read a
 variable that 58be672 had removed; commit 4dcdff2 fixes the script and its
