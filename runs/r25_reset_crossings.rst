@@ -57,9 +57,12 @@ at 4dcdff2 on this run's databases (from the checkout, with
       hold  WNS      8.1 ps   TNS        0.0 ps   0 failing endpoints
             worst u_tile1/benes3_data[253]$_DFF_P_/QN -> u_tile1/g_bank[31].u_bank.g_entry[1].row_data[5]$_DFF_P_/D, clock 256.0 -> 303.6 ps
     shift, slow corner, vcn flat
-      setup WNS   5427.0 ps   hold WNS 23.9 ps
+      setup WNS   5427.0 ps   TNS        0.0 ps   0 failing endpoints
+      hold  WNS     23.9 ps   TNS        0.0 ps   0 failing endpoints
+      1112 clock gates with SE held at 0, no register or endpoint untimed
     shift, fast corner, vcn flat
-      setup WNS   5674.9 ps   hold WNS  8.1 ps
+      setup WNS   5674.9 ps   TNS        0.0 ps   0 failing endpoints
+      hold  WNS      8.1 ps   TNS        0.0 ps   0 failing endpoints
       1112 clock gates with SE held at 0, no register or endpoint untimed
 
 PASSED, every session. The flat setup at SS, +0.3 ps on a lane result input
@@ -124,8 +127,11 @@ on the routed tile (``6_final.odb`` with its SPEF, clock propagated):
      - 35.8 ps
      - 11.5 ps
 
-With the SDC before commit 58be672 (``shift-timing-bad-input``, on the
-placed tile) 128 registers had a clock edge and 94 SI pins a path.
+With the SDC before commit 58be672 (``shift-timing-bad-input`` in the same
+step, on the routed tile at SS) 128 registers had a clock edge and 94 SI
+pins a path::
+
+    FAILED: slow: no clock gates passing a rising scan_clk edge; 4512 registers without a rising scan_clk edge; 4546 SI pins without a setup path; 4546 SI pins without a hold path
 
 Top
 ---
