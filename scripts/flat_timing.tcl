@@ -1,63 +1,23 @@
 # SESSION
-set started [clock seconds]
 set level $::env(FLAT_LEVEL)
 set out $::env(FLAT_OUT)
-set failures {}
-set lines {}
-
-proc fail {text} {
-  lappend ::failures $text
-}
-
-proc say {text} {
-  lappend ::lines $text
-  puts $text
-}
-
-proc finish {report} {
-  if {$::level ne "summary"} {
-    say "  session time [expr {[clock seconds] - $::started}] s"
-  }
-  set failed [llength $::failures]
-  set handle [open $report w]
-  puts $handle [expr {$failed ? "FAILED: [join $::failures {; }]" : "PASSED"}]
-  puts $handle [join $::lines \n]
-  close $handle
-  puts "[file tail $report]: [expr {$failed ? "FAILED" : "PASSED"}]"
-  exit [expr {$failed > 0}]
-}
+source [file join [file dirname [info script]] session.tcl]
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
 # SUMMARY
-# A session that left no report, or one whose first line is neither verdict,
-# fails the summary.
 if {$level eq "summary"} {
   say "Flat timing of vcn, written by scripts/flat_timing.tcl from the session reports below"
   say "top $::env(FLAT_TOP_NETLIST) with $::env(FLAT_TOP_SPEF), tile $::env(FLAT_TILE_NETLIST) with $::env(FLAT_TILE_SPEF)"
   say "sessions: [join $::env(FLAT_SESSIONS) {, }]"
+  set sessions {}
   foreach session $::env(FLAT_SESSIONS) {
-    set label [string map {vcn_tile_ "tile alone " vcn_ "flat " _ " "} $session]
-    if {[catch {open $out/$session.txt} handle]} {
-      fail "$label left no report"
-      continue
-    }
-    set text [split [string trimright [read $handle]] \n]
-    close $handle
-    set verdict [lindex $text 0]
-    if {[string match "FAILED: *" $verdict]} {
-      fail "$label: [string range $verdict 8 end]"
-    } elseif {$verdict ne "PASSED"} {
-      fail "$label: report not understood"
-    }
-    say ""
-    foreach line [lrange $text 1 end] {
-      say $line
-    }
+    lappend sessions $session [string map {vcn_tile_ "tile alone " vcn_ "flat " _ " "} $session]
   }
-  finish $out/flat_timing.txt
+  join_reports $out $sessions
+  finish $out/flat_timing.txt 0
 }
 
 set mode $::env(FLAT_MODE)

@@ -1,55 +1,16 @@
 # SESSION
-set started [clock seconds]
 set corner $::env(SHIFT_CORNER)
 set out $::env(SHIFT_OUT)
-set failures {}
-set lines {}
-
-proc fail {text} {
-  lappend ::failures $text
-}
-
-proc say {text} {
-  lappend ::lines $text
-  puts $text
-}
-
-proc finish {report} {
-  set failed [llength $::failures]
-  set verdict [expr {$failed ? "FAILED: [join $::failures {; }]" : "PASSED"}]
-  set handle [open $report w]
-  puts $handle $verdict
-  puts $handle [join $::lines \n]
-  close $handle
-  puts "[file tail $report]: $verdict"
-  exit [expr {$failed > 0}]
-}
+source [file join [file dirname [info script]] session.tcl]
 
 # SUMMARY
-# A corner whose session left no report, or whose first line is neither
-# verdict, fails the summary.
 if {$corner eq "summary"} {
+  set sessions {}
   foreach name $::env(SHIFT_CORNERS) {
-    say ""
-    if {[catch {open $out/$name.txt} handle]} {
-      fail "$name corner left no report"
-      say "$name corner: no report, see $name.log"
-      continue
-    }
-    set text [split [string trimright [read $handle]] \n]
-    close $handle
-    set verdict [lindex $text 0]
-    if {[string match "FAILED: *" $verdict]} {
-      fail "$name: [string range $verdict 8 end]"
-    } elseif {$verdict ne "PASSED"} {
-      fail "$name: report not understood"
-    }
-    say "$name corner: $verdict"
-    foreach line [lrange $text 1 end] {
-      say $line
-    }
+    lappend sessions $name "$name corner"
   }
-  finish $out/report.txt
+  join_reports $out $sessions
+  finish $out/report.txt 0
 }
 
 set report $out/$corner.txt
@@ -248,5 +209,4 @@ foreach check {setup hold} {
     fail "[llength $pins] SI pins without a $check path"
   }
 }
-say "  session time [expr {[clock seconds] - $started}] s"
 finish $report
