@@ -373,9 +373,9 @@ module vcn_ctrl
   );
 
   // COUNTERS
-  // The counters clear two edges after the core reset, so that a read which
-  // the AXI side still accepts after rst_n falls returns the counts from
-  // before it.
+  // The counters clear from the broadcast stage, at the third clk edge after
+  // rst_n falls, so that a read which the AXI side still accepts after the
+  // fall returns the counts from before it.
   vcn_counter u_groups_port0 (
     .clk      (clk),
     .rst      (bc_rst),
