@@ -225,8 +225,14 @@ Known weaknesses:
 
 RTL freeze: the RTL was frozen at commit 0883505. Commit 76ede38 changed it
 after freeze for the reset paths across the clock domains, with the report
-that gave the reason named in its message. Any later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+that gave the reason named in its message, and commit 2f2cef1 corrects one
+comment of it. Any later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
+
+The commits after r25's d12a3be change documents, the run records, one RTL
+comment, and the project's flat timing and shift timing scripts (4dcdff2,
+and cebc675, which moves their shared session code into
+`scripts/session.tcl`; its reports on r25's databases are unchanged).
 
 ## Layout of the repository
 
